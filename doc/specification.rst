@@ -1,0 +1,118 @@
+Rosalind-ILP specification
+==========================
+
+Rosalind-ILP is the inter-layer prediction block of the cloud decode chip. It takes the base layer's intra macroblocks and motion, deblocks the intra samples and upsamples them by two in each direction, and answers the enhancement motion compensator's requests for doubled base motion. The chip decodes sixteen 2160p60 Scalable Baseline streams with a 1080p base (120 x 68 macroblocks, 4:2:0, 8-bit) through this one block.
+
+The block is one flat level, ``rosalind_ilp``, on ASAP7. The core runs at 1.1 GHz (909 ps). Ports, beat formats and ring registers are in the interface note. This document gives the behaviour behind them, which the reference model in ``model/`` implements.
+
+Rates
+-----
+
+Sixteen 2160p60 streams with a 1080p base are 7.83 M base macroblocks per second, or 140 core cycles per base macroblock. The upsampler's LANES vertical filters set the rate. At 16 lanes the vertical pass makes 16 samples a cycle, so the 1,536 enhancement samples of a macroblock take 96 cycles, one ``pred_`` beat every two cycles. The sustained rate is one base macroblock per 96 cycles at 16 lanes, about 1.5 times the chip's worst case, and every other unit keeps up with it.
+
+Data flow
+---------
+
+Intra macroblocks enter through the intake, which checks the beat count and writes the samples into the macroblock buffer. A macroblock whose header comes before its 24 sample beats are complete is dropped with the beats received, and the new header starts a macroblock. Sample beats with no header before them are discarded. ``qp_left`` and ``qp_top`` are read only where that edge is filtered. The deblocking filter works macroblock by macroblock in arrival order, and keeps the bottom rows of the previous macroblock row in the row buffer. Once a macroblock's neighbours are final, the upsampler reads its window, filters it horizontally into the transpose memories at full precision, then vertically, rounds once and clips. The output packer adds the header beat, applies cropping and drives ``pred_``.
+
+Base motion enters on ``bmv_`` and is written into the motion memories, which hold two base macroblock rows. Requests on ``mreq_`` read one word and are answered on ``mrsp_`` exactly five cycles later.
+
+The register ring node holds the configuration in the ``ring_clk`` domain and sends committed sets to the core.
+
+.. list-table:: units
+   :header-rows: 1
+
+   * - unit
+     - job
+     - memories
+   * - intake
+     - ``bpix_`` skid buffer, header decode, macroblock buffer writes
+     - none
+   * - deblocking filter
+     - bS 4 at macroblock edges and 3 inside, strong and normal filters for luma and chroma, four edge filters
+     - macroblock buffer (fakeram7_64x256), row buffer (3 x fakeram_256x128)
+   * - upsampler
+     - window, horizontal 4-tap luma and bilinear chroma filters, LANES vertical filters, rounding
+     - 3 x fakeregfile_128x64 transpose memories
+   * - output
+     - ``pred_`` header, cropping and skid buffer
+     - none
+   * - motion
+     - storage of two base rows of 4x4 motion, lookup, doubling, partition inference
+     - 4 x fakeram_256x128
+   * - ring node
+     - registers, commit and status transfers
+     - none
+
+Deblocking
+----------
+
+The filter is the deblocking filter of ITU-T H.264, clause 8.7, applied to intra macroblocks with the edge rules below. The tables of indexA-dependent thresholds (alpha and beta, Table 8-16), of tC0 (Table 8-17) and the chroma QP mapping (Table 8-15) are the standard's.
+
+- A macroblock's edges are filtered in the standard's order: luma vertical edges 0, 4, 8 and 12 from left to right, then luma horizontal edges 0, 4, 8 and 12 from top to bottom, and for each chroma component vertical edges 0 and 4, then horizontal edges 0 and 4. Each edge sees the results of the edges before it, including the filtering of earlier macroblocks.
+- The left edge has bS 4 and is filtered when ``filter_left`` and ``avail_left`` are set. The top edge has bS 4 and is filtered when ``filter_top`` and ``avail_top`` are set. Internal edges have bS 3. No edge is filtered when ``filter_off`` is set, or when ``deblock_en`` is clear in the active configuration.
+- Luma edges use ``qPav = (qPp + qPq + 1) >> 1`` from ``qp`` and ``qp_left`` or ``qp_top``. Each chroma edge uses the average of the two macroblocks' chroma QPs, each mapped from ``clip3(0, 51, qp + chroma_qp_offset)``.
+- ``indexA = clip3(0, 51, qPav + 2*alpha_offset)`` and ``indexB = clip3(0, 51, qPav + 2*beta_offset)``.
+- Filtering the left edge changes the last three columns of macroblock x-1, and filtering the top edge changes the bottom three rows of the macroblock above, as in the standard. Because every macroblock that is not sent is not filtered here, a picture of intra macroblocks alone comes out as the standard's whole-picture deblocking with the same edge flags.
+
+The row buffer holds, for every macroblock column, the bottom 4 luma rows and the bottom 2 rows of each chroma component of the last macroblock deblocked in that column: 6 words of 16 samples a column, 720 of its 768 words. A macroblock's bottom rows go to the row buffer in a separate pass, after macroblock x+1's left edge has been filtered (or x+1 will not follow, as ``avail_right`` or the picture width says) and after the upsampler has read this macroblock's top border from the same slot. The filter of the macroblock below waits until its slot holds these rows, which matters only in pictures one or two macroblocks wide.
+
+Upsampling window
+-----------------
+
+The window of macroblock x is its 16x16 luma samples with a two-sample border on every side (20x20), and its 8x8 samples of each chroma component with a one-sample border (10x10). Window coordinates run from -2 to 17 for luma and -1 to 8 for chroma, with (0,0) the macroblock's top-left sample. The window is read once macroblock x+1 has been deblocked, or at once when ``avail_right`` is clear or x is the last column.
+
+The samples are the deblocked samples as they stand at that moment. Luma rules follow, and chroma uses the same rules with a one-sample border.
+
+1. The macroblock's own samples fill rows 0 to 15 and columns 0 to 15.
+2. Left border (columns -2 and -1, rows 0 to 15): macroblock x-1's columns 14 and 15 if ``avail_left`` is set, else copies of column 0.
+3. Right border (columns 16 and 17, rows 0 to 15): macroblock x+1's columns 0 and 1 if ``avail_right`` is set, else copies of column 15.
+4. Top border (rows -2 and -1): if ``avail_top`` is clear, both rows are copies of window row 0 in every column from -2 to 17, and rules 5 and 6 do not apply. Otherwise columns 0 to 15 are rows 14 and 15 of the macroblock above, from the row buffer.
+5. Top-left corner (rows -2 and -1, columns -2 and -1), with ``avail_top`` set: the above-left macroblock's samples if ``avail_top_left`` is set, else copies of column 0 of the same border row.
+6. Top-right corner (rows -2 and -1, columns 16 and 17), with ``avail_top`` set: the above-right macroblock's samples if ``avail_top_right`` is set, else copies of column 15 of the same border row.
+7. Bottom border (rows 16 and 17, every column): copies of row 15.
+
+The top-left corner comes from upsampler flops saved from the previous window when that window was macroblock x-1 of the same row, and from row-buffer slot x-1 otherwise.
+
+Rule 7 is the block's defined output and departs from the standard's whole-picture resampling. The standard uses the deblocked rows of the macroblock below, and its filtering of the shared edge. Those rows are not held: exact output would need base luma rows 10 to 15 of every column, 960 words, and the row buffer has 768. The rows 13 to 15 taken here are also those from before the macroblock below filters its top edge. The output therefore differs in enhancement luma rows 23 to 31 and chroma rows 13 to 15 of every macroblock above the last row. The reference model computes both for pictures that are intra throughout, before cropping, and reports the count of differing samples (``python3 model/ilp_model.py r1 CASE``). Whole-picture resampling there means the fully deblocked picture upsampled with the same filters and with the picture's edge samples repeated outward.
+
+Upsampling filters
+------------------
+
+The filter phases are those of the dyadic case in the reference dissertation on H.264/SVC inter-layer prediction, section 3.3.2 (filters of index 12 and 4). Horizontally, for window row j and output column c = 2i or 2i+1 (i = 0 to 15):
+
+- luma even: ``H = -W[i-2] + 8 W[i-1] + 28 W[i] - 3 W[i+1]``
+- luma odd: ``H = -3 W[i-1] + 28 W[i] + 8 W[i+1] - W[i+2]``
+- chroma even: ``H = 8 C[i-1] + 24 C[i]``, chroma odd: ``H = 24 C[i] + 8 C[i+1]`` (i = 0 to 7)
+
+The horizontal results are kept as signed 15-bit values. The vertical pass applies the same taps down each column of ``H`` for output rows 2i and 2i+1, and the result is rounded once and clipped: ``out = clip3(0, 255, (V + 512) >> 10)``, with an arithmetic shift.
+
+Motion
+------
+
+Each 4x4 block of base motion is one 32-bit entry, and a 128-bit word holds one 8x8 quadrant. Memories 0 and 1 hold even base rows and memories 2 and 3 odd rows, the top quadrants in the first of each pair and the bottom ones in the second. Macroblock x's left quadrant is word ``2x`` and its right quadrant word ``2x+1``, so a row is 240 words of each memory.
+
+Each parity has one row slot, with a state (empty, live or released), a tag (picture number and base row) and a written bit for every macroblock column. Picture numbers are compared in decode order: P is newer than Q when ``(P - Q) mod 256`` lies in 1 to 127. A row tag (P, Y) is later than (Q, Z) when P is newer than Q, or P = Q and Y > Z.
+
+- Writes. A macroblock's motion goes to the slot of its row's parity. If the slot is empty, or released with a tag earlier than (P, Y), the write claims it: state live, tag (P, Y), every written bit clear. If the slot is live with the same tag, the write proceeds. If the slot is released with tag (P, Y) or a later one, the motion is dropped, so that lookups of a released row stay lost. If it is live with another tag, the write waits, with ``bmv_ready`` low once the write buffer is full. A macroblock's written bit is set when its four words have reached the memories. A write that has waited 8 cycles for a lookup takes the memory, and ``mreq_ready`` is low in that cycle.
+- Release. Every request, lookup or advance, naming picture P and base row Y inside the active picture releases each live slot whose tag is earlier than (P, Y). A request outside the active picture releases nothing. A released slot keeps its tag. The compensator never names a picture 128 or more pictures away from the newest one sent on ``bmv_``, so the order of picture numbers is always defined.
+- Status of a lookup for (P, Y, X), in this order. Lost if ``emb_x`` is at or beyond twice the active width or ``emb_y`` at or beyond twice the active height. Lost if a picture has been accepted on ``bmv_`` since the last core reset and P is older than the first one. With the slot of Y's parity: valid or intra if it is live with tag (P, Y) and X is written (intra when the entry's ref_idx is negative); not yet written if it is live with tag (P, Y) and X is not written; lost if its tag equals (P, Y) and it is released, or its tag is later than (P, Y); not yet written otherwise.
+- Motion whose last ``bmv_`` beat was accepted at edge n is seen by every lookup accepted at edge n+32 or later, unless its write waits for a slot. Lookups accepted before the header beat of that motion see it as not written.
+- A lookup answered valid or intra carries the entry's mvx and mvy doubled, its ref_idx, and the partition inferred from the four entries of the word. An advance is answered valid with zero fields, inside the picture or not.
+
+Configuration
+-------------
+
+The ring registers WIDTH, HEIGHT, CROP_BOTTOM and CTRL reach the core as one set through a commit. The intra path and the motion unit each keep an active copy. A loaded set becomes active in the intra path at the next ``bpix_`` header with ``pic_start`` set, and in the motion unit at the next ``bmv_`` header with ``pic_start`` set. After a core reset the core holds no set, requests one, and makes the first set it loads active at once in both places.
+
+The ring to core transfer is a four-phase handshake. The ring side raises its request with the committed copy held still. The core loads the set on the synchronized request's rising edge and raises its acknowledge, the ring side drops its request on seeing the acknowledge, and the core drops the acknowledge on seeing the request low. A commit starts a transfer, and so does a resend request that the core raises after each core reset until it has loaded a set. Status counters return from core to ring by a second handshake of the same kind, started by the core every 256 cycles.
+
+Resets
+------
+
+The resets and their effect at the ports are in the interface note. Inside the core a core reset empties the macroblock buffer, the row buffer's slot states, the transpose memories' pointers, the motion slots and the write buffer. Memory contents are not cleared, and no output depends on them until they are written again.
+
+Clock gating and scan
+---------------------
+
+Registers with an enable are clock gated by integrated clock gates inserted in synthesis, and each gate's test enable is driven from ``scan_en`` so that every gate is open in the shift mode. Scan flops replace every flop after synthesis, with 15 chains on ``core_clk`` (``scan_in`` and ``scan_out`` bits 0 to 14) and one chain on ``ring_clk`` (bit 15).
