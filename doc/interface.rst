@@ -8,7 +8,7 @@ Clocks and handshakes
 
 Every port except the ring and scan ports is sampled and driven on the rising edge of ``core_clk``. The ring ports use ``ring_clk``. A transfer on a valid/ready bus happens at a rising edge where both ``valid`` and ``ready`` are high. A source must hold ``valid`` and the data until the transfer. The block never makes ``ready`` depend on ``valid`` in the same cycle, so a source may wait for ``ready`` before raising ``valid``.
 
-Every input is registered at the port and every output comes from a flop.
+Every input is registered at the port and every output comes from a flop. The one exception is ``pred_ready``, which drives the enables of the ``pred_`` output flops directly, because a registered ready could not stop the next beat in time at full rate. It is still a single pin-to-flop segment.
 
 Ports
 -----
@@ -308,7 +308,7 @@ Cropping removes beats, never samples inside a beat. When cropping is enabled, a
 Register ring
 -------------
 
-The ring carries frames of three bytes on ``ring_in``, with ``ring_in_frame`` high for each byte of a frame and low for at least one cycle between frames. Byte 0 is the node address, byte 1 the command (bit 7 set for a write, bits 6:0 the register address) and byte 2 the data. The node passes every byte to ``ring_out`` and ``ring_out_frame`` two ``ring_clk`` cycles later. In a frame whose address is this node's (0x15), a write loads the data into the register and forwards the byte unchanged, and a read replaces byte 2 by the register's value. An unknown register address reads as 0 and ignores writes. A frame with fewer than three bytes is forwarded and has no effect.
+The ring carries frames of three bytes on ``ring_in``, with ``ring_in_frame`` high for each byte of a frame and low for at least one cycle between frames. Byte 0 is the node address, byte 1 the command (bit 7 set for a write, bits 6:0 the register address) and byte 2 the data. The node passes every byte to ``ring_out`` and ``ring_out_frame`` two ``ring_clk`` cycles later. In a frame whose address is this node's (0x15), a write loads the data into the register and forwards the byte unchanged, and a read replaces byte 2 by the register's value. An unknown register address reads as 0 and ignores writes, and so do writes to ID and to the counters. A frame with fewer than three bytes is forwarded and has no effect. In a frame of more than three bytes the node acts on the first three and forwards the rest unchanged.
 
 .. list-table:: ring registers
    :header-rows: 1
@@ -389,7 +389,7 @@ The ring carries frames of three bytes on ``ring_in``, with ``ring_in_frame`` hi
      - 0
      - accesses by upsampler window reads
 
-Registers 0x01 to 0x04 are written on the ring and reach the core only through a commit. A commit copies them into the committed copy, which is sent to the core. The core loads the set when the transfer arrives and uses it from the next picture start. Registers 0x06 to 0x11 are the core's counters, copied to the ring side every 256 core cycles by the status transfer. They are zero after a core reset, and after a ring reset until the next status transfer.
+Registers 0x01 to 0x04 are written on the ring and reach the core only through a commit. A commit copies them into the committed copy, which is sent to the core. The core loads the set when the transfer arrives and uses it from the next picture start. Registers 0x06 to 0x11 are the core's counters, copied to the ring side every 256 core cycles by the status transfer. They read zero, or the new counts, once the first status transfer after a core or ring reset has landed, within about 300 core cycles. A low and a high byte are not taken together, so a 16-bit count is read reliably only while its counter is still.
 
 A write to registers 0x01 to 0x05 while a commit is busy is accepted into the ring register (0x01 to 0x04) or ignored (0x05), and does not change the transfer in progress.
 
@@ -398,14 +398,14 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each is synchronized into its own domain in two flops, so the logic enters reset two edges of its clock after the pin falls and leaves it two edges after the pin rises. The clock must run during a reset.
 
-A core reset alone clears every pipeline and drops every transfer in flight, including transfers accepted just before the internal reset asserts and motion requests not yet answered. ``bpix_ready``, ``bmv_ready`` and ``mreq_ready`` are low during the reset and until the core holds a configuration, which it requests from the ring after every core reset. ``pred_valid`` and ``mrsp_valid`` are low during the reset. After the reset, intake discards ``bpix_`` and ``bmv_`` beats until a header with ``pic_start`` set, predicted output restarts with a header beat, the motion row slots are empty, and the ring counters restart from zero.
+A core reset alone clears every pipeline and drops every transfer in flight, including transfers accepted just before the internal reset asserts and motion requests not yet answered. ``bpix_ready``, ``bmv_ready`` and ``mreq_ready`` are low from the edge after the internal reset asserts (three edges after the pin falls) until the core holds a configuration, and a transfer taken in the cycle before is dropped with the rest, which it requests from the ring after every core reset. ``pred_valid`` and ``mrsp_valid`` are low during the reset. After the reset, intake discards ``bpix_`` and ``bmv_`` beats until a header with ``pic_start`` set, predicted output restarts with a header beat, the motion row slots are empty, and the ring counters restart from zero.
 
 A ring reset alone returns the ring registers and the committed copy to their reset values and the transfers to idle. The ring output is idle (``ring_out_frame`` low) during the reset. The core keeps its configuration, so traffic continues, and the COMMIT register reads 0 until the next commit completes.
 
 Order where requests meet
 -------------------------
 
-- Motion write against lookup on one SRAM. A lookup wins the SRAM. A waiting write that has waited 8 cycles takes it, and ``mreq_ready`` is low in that cycle. A lookup sees a write only once the write has reached the SRAM, and before then it is answered ``not yet written``.
+- Motion write against lookup on one SRAM. A lookup wins the SRAM. A waiting write that has waited 8 cycles takes it, and ``mreq_ready`` is low for one cycle just before. A lookup sees a write only once the write has reached the SRAM, and before then it is answered ``not yet written``.
 - A lookup for motion that is not stored. It is answered ``not yet written`` or ``lost`` as the specification's status rules say, never with stale data.
 - The macroblock buffer's clients. Intake writes, filter reads and writes, row-buffer transfers and upsampler reads share one port in a fixed priority. The order between clients has no effect on the outputs, which depend only on the macroblock data and headers.
 - A commit during traffic. The new set is loaded by the core when its transfer arrives and is applied at the next picture start. Macroblocks of the current picture use the old set.

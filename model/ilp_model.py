@@ -895,9 +895,10 @@ class MotionUnit:
         row, column = request["emb_y"] >> 1, request["emb_x"] >> 1
         if self.outside(request):
             return LOST
-        if self.first_pic is not None and picture_newer(self.first_pic, pic_num):
+        slot = self.slots[row & 1]
+        if slot.state == "empty" and self.first_pic is not None and picture_newer(self.first_pic, pic_num):
             return LOST
-        return slot_status(self.slots[row & 1], pic_num, row, column)
+        return slot_status(slot, pic_num, row, column)
 
     def request(self, word):
         request = to_fields(MREQ, word)
