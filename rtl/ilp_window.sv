@@ -333,12 +333,18 @@ module ilp_window (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight_valid[1] && arrived < 5'd16 && arrived[0]) begin
-      right_reg[arrived[1]][31:0] <= {mbb_rdata[143:128], mbb_rdata[15:0]};
-    end
-    if (flight_valid[1] && arrived >= 5'd18 && arrived <= 5'd21) begin
-      right_reg[arrived[0]][32 * arrived[2] +: 32] <= {mbb_rdata[199:192], mbb_rdata[135:128], mbb_rdata[71:64], mbb_rdata[7:0]};
+  // Constant indices only: Yosys read a variable element with a variable part-select here as a different register.
+  for (genvar word = 0; word < 2; word++) begin : g_right
+    always_ff @(posedge clk) begin
+      if (flight_valid[1] && arrived < 5'd16 && arrived[0] && arrived[1] == 1'(word)) begin
+        right_reg[word][31:0] <= {mbb_rdata[143:128], mbb_rdata[15:0]};
+      end
+      if (flight_valid[1] && arrived >= 5'd18 && arrived <= 5'd21 && arrived[0] == 1'(word) && !arrived[2]) begin
+        right_reg[word][31:0] <= {mbb_rdata[199:192], mbb_rdata[135:128], mbb_rdata[71:64], mbb_rdata[7:0]};
+      end
+      if (flight_valid[1] && arrived >= 5'd18 && arrived <= 5'd21 && arrived[0] == 1'(word) && arrived[2]) begin
+        right_reg[word][63:32] <= {mbb_rdata[199:192], mbb_rdata[135:128], mbb_rdata[71:64], mbb_rdata[7:0]};
+      end
     end
   end
 

@@ -1,0 +1,108 @@
+# PHYSICAL FLOW
+# Stages rerun when the content of their inputs changes, not their dates: each stage depends on a stamp that
+# holds the hashes of its inputs, and the stamp is rewritten only when a hash differs.
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD ?= build/flow
+STAMPS := $(FLOW_BUILD)/stamps
+NUM_CORES ?= 8
+LANES ?= 16
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+SRAM_MASTERS := fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(FLOW_BUILD)/lib/$(master).lib)
+ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/rosalind_ilp/base
+
+export FLOW_HOME FLOW_BUILD
+export SRAM_LIB_DIR := $(abspath $(FLOW_BUILD)/lib)
+export NETLIST := $(FLOW_BUILD)/1_synth.v
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+RUN_STAGE = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+
+.PHONY: synth floorplan place ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/4_pdn.odb
+place: $(FLOW_BUILD)/7_detail_place.odb
+ci-flow: flow-checks check-floorplan
+
+# STAMPS
+STAGE_COMMON := flow/settings.tcl flow/libraries.tcl
+HASH_synth = $(RTL_FILES) flow/config.mk flow/synth.tcl $(SRAM_LIBS)
+VARS_synth = $(LANES) $(DONT_USE_CELLS)
+HASH_floorplan = $(NETLIST) flow/floorplan.tcl flow/pin_order.txt $(STAGE_COMMON)
+HASH_scan_swap = $(FLOW_BUILD)/2_floorplan.odb flow/scan_swap.tcl $(STAGE_COMMON)
+HASH_pdn = $(FLOW_BUILD)/3_scan.odb flow/pdn.tcl flow/bumps.tcl $(STAGE_COMMON)
+HASH_global_place = $(FLOW_BUILD)/4_pdn.odb flow/global_place.tcl constraints/func.sdc $(STAGE_COMMON)
+HASH_scan_stitch = $(FLOW_BUILD)/5_global_place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
+HASH_detail_place = $(FLOW_BUILD)/6_scan_stitch.odb flow/detail_place.tcl flow/path_summary.tcl constraints/func.sdc \
+  $(STAGE_COMMON)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(HASH_$*); echo "$(VARS_$*)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sha: | $(SRAM_LIBS)
+$(STAMPS)/floorplan.sha: | $(FLOW_BUILD)/1_synth.v
+$(STAMPS)/scan_swap.sha: | $(FLOW_BUILD)/2_floorplan.odb
+$(STAMPS)/pdn.sha: | $(FLOW_BUILD)/3_scan.odb
+$(STAMPS)/global_place.sha: | $(FLOW_BUILD)/4_pdn.odb
+$(STAMPS)/scan_stitch.sha: | $(FLOW_BUILD)/5_global_place.odb
+$(STAMPS)/detail_place.sha: | $(FLOW_BUILD)/6_scan_stitch.odb
+
+# SRAM VIEWS
+$(FLOW_BUILD)/lib/%.lib: flow/sram_lib.tcl
+	tclsh flow/sram_lib.tcl $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+
+# SYNTHESIS
+# ORFS decides by dates, so its results are cleared first and the stamp alone decides.
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	mkdir -p $(FLOW_BUILD)/logs
+	set -o pipefail && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	  RTL_FILES="$(abspath $(RTL_FILES))" LANES=$(LANES) SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(NUM_CORES) clean_synth synth 2>&1 | tee $(FLOW_BUILD)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/rosalind_ilp/base/synth_stat.txt $(FLOW_BUILD)/synth_stat.txt
+
+# STAGES
+$(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call RUN_STAGE,floorplan)
+$(FLOW_BUILD)/3_scan.odb: $(STAMPS)/scan_swap.sha
+	$(call RUN_STAGE,scan_swap)
+$(FLOW_BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha
+	$(call RUN_STAGE,pdn)
+$(FLOW_BUILD)/5_global_place.odb: $(STAMPS)/global_place.sha
+	$(call RUN_STAGE,global_place)
+$(FLOW_BUILD)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call RUN_STAGE,scan_stitch)
+$(FLOW_BUILD)/7_detail_place.odb: $(STAMPS)/detail_place.sha
+	$(call RUN_STAGE,detail_place)
+
+# CHECKS
+flow-checks: $(FLOW_BUILD)/6_scan_stitch.odb
+	CHECK_DB=$(FLOW_BUILD)/6_scan_stitch.odb $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(FLOW_BUILD)/logs/ci_checks.log; \
+	  exit $${PIPESTATUS[0]}
+
+check-floorplan: $(FLOW_BUILD)/6_scan_stitch.odb
+	CHECK_DB=$(FLOW_BUILD)/6_scan_stitch.odb SCAN_DB=$(FLOW_BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The broken database must fail the check, each fault with its own message.
+check-floorplan-fails: $(FLOW_BUILD)/6_scan_stitch.odb
+	$(OPENROAD) tests/cases/broken_floorplan.tcl
+	! CHECK_DB=$(FLOW_BUILD)/cases/broken_floorplan.odb SCAN_DB=$(FLOW_BUILD)/cases/broken_scan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(FLOW_BUILD)/logs/check_floorplan_broken.log 2>&1
+	cat $(FLOW_BUILD)/logs/check_floorplan_broken.log
+	for fault in utilization channel orientation pin_side pin_order chains; do \
+	  grep -q "FAIL $$fault" $(FLOW_BUILD)/logs/check_floorplan_broken.log || { echo "missed $$fault"; exit 1; }; done
+
+# IR
+# The first run on the placed grid at the power-virus density, which sized M8 and M9.
+ir: $(FLOW_BUILD)/7_detail_place.odb
+	$(call RUN_STAGE,ir)
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+names=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed"
+  else
+    failed=$((failed + 1))
+    names="$names $name"
+    echo "=== $name: FAILED"
+  fi
+}
+
+# The cases must be what the model makes of them today.
+cases_current() {
+  rm -rf build/ci/cases
+  mkdir -p build/ci
+  cp -r tests/cases build/ci/cases
+  python3 model/gen_cases.py > build/ci/gen_cases.log || return 1
+  diff -r build/ci/cases tests/cases > build/ci/cases.diff
+}
+
+# signoff prints its verdict last; PARTIAL is the best verdict of a run with --only or --early.
+signoff_partial() {
+  local log=$1
+  shift
+  signoff run signoff/rosalind_ilp.toml "$@" 2>&1 | tee "$log"
+  tail -n 1 "$log" | grep -q "^SIGNOFF PARTIAL"
+}
+
+mkdir -p build/ci
+step model_selftest python3 model/ilp_model.py selftest
+step cases_current cases_current
+step function signoff_partial build/ci/function.log --only lock,design,bench,mutants -j 12 --out build/signoff/ci
+step flow make ci-flow NUM_CORES=8
+step early signoff_partial build/ci/early.log --early build/flow/6_scan_stitch.odb -j 8 --out build/signoff/early
+
+echo "failed steps:${names:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
