@@ -106,3 +106,9 @@ ir: $(FLOW_BUILD)/7_detail_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# LAYOUT PICTURE
+# The viewer needs a display, so it runs offscreen.
+picture-place: $(FLOW_BUILD)/7_detail_place.odb
+	mkdir -p runs
+	PICTURE_DB=$< PICTURE_OUT=runs/placed.png PICTURE_ROUTING=false QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

@@ -284,6 +284,12 @@ def edges():
             model.Config(width, height, crop_bottom, 3),
             picture_macroblocks(width, height, 18, planes, qp_map(width, height, lambda x, y: 33)))
 
+    # 1080-line base, one column, rows from 32 up
+    rng = random.Random(416)
+    planes = texture(rng, 1, 68, base=40, slope_x=0.5, slope_y=0.08, mb_step=8, block_step=3, noise=2)
+    add("1080-line base one column wide, crop_bottom 8", model.Config(1, 68, 8, 3),
+        picture_macroblocks(1, 68, 18, planes, qp_map(1, 68, lambda x, y: rng.randint(28, 40))))
+
     # deblock_en clear
     rng = random.Random(411)
     planes = texture(rng, 3, 2, base=70, slope_x=0.5, slope_y=0.9, mb_step=10, block_step=4, noise=2)

@@ -157,13 +157,14 @@ module ilp_mot_write (
   logic [127:0] quadrant_data [4];
   logic [3:0]   quadrant_full;
   logic [3:0]   quadrant_owner;
+  logic [3:0]   quadrant_held;
   logic [3:0]   quadrant_ready;
   logic [3:0]   quadrant_write;
   logic [3:0]   quadrant_full_next;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      quadrant_ready[q] = quadrant_full[q] & record_claimed[quadrant_owner[q]];
+      quadrant_ready[q] = quadrant_full[q] & record_claimed[quadrant_owner[q]] & ~quadrant_held[q];
       quadrant_full_next[q] = quadrant_full[q] & ~quadrant_write[q];
       if (entry_beat & land_high & (land_quadrant == q[1:0])) begin
         quadrant_full_next[q] = 1'b1;
@@ -201,10 +202,16 @@ module ilp_mot_write (
   end
 
   // TOP AND BOTTOM WRITERS
+  // A ready quadrant is copied into its writer's register and written to the
+  // memory from there, so that every memory input comes from a flop. The
+  // quadrant stays full until its write is done, so that the copy adds no
+  // buffering ahead of the written bit.
   logic       top_select;
   logic       top_pending;
   logic       top_owner;
   logic       top_parity;
+  logic       top_load;
+  logic       top_held_select;
   logic       top_blocked;
   logic       top_write;
   logic [3:0] top_wait;
@@ -212,9 +219,12 @@ module ilp_mot_write (
   logic       bottom_pending;
   logic       bottom_owner;
   logic       bottom_parity;
+  logic       bottom_load;
+  logic       bottom_held_select;
   logic       bottom_blocked;
   logic       bottom_write;
   logic [3:0] bottom_wait;
+  logic [3:0] held;                          // memory of each held write
 
   // Quadrant 1 (3) holding another macroblock than quadrant 0 (2) holds the older
   // one and goes first. Within one macroblock the left quadrant goes first because
@@ -223,29 +233,64 @@ module ilp_mot_write (
   assign top_pending = quadrant_ready[1] | quadrant_ready[0];
   assign top_owner = top_select ? quadrant_owner[1] : quadrant_owner[0];
   assign top_parity = record_row[top_owner][0];
-  assign top_blocked = top_pending & read[{top_parity, 1'b0}];
-  assign top_write = top_pending & ~read[{top_parity, 1'b0}];
+  assign top_load = top_pending & ~top_blocked;
 
   assign bottom_select = quadrant_ready[3] & (~quadrant_ready[2] | (quadrant_owner[3] != quadrant_owner[2]));
   assign bottom_pending = quadrant_ready[3] | quadrant_ready[2];
   assign bottom_owner = bottom_select ? quadrant_owner[3] : quadrant_owner[2];
   assign bottom_parity = record_row[bottom_owner][0];
-  assign bottom_blocked = bottom_pending & read[{bottom_parity, 1'b1}];
-  assign bottom_write = bottom_pending & ~read[{bottom_parity, 1'b1}];
+  assign bottom_load = bottom_pending & ~bottom_blocked;
 
-  assign quadrant_write[0] = top_write & ~top_select;
-  assign quadrant_write[1] = top_write & top_select;
-  assign quadrant_write[2] = bottom_write & ~bottom_select;
-  assign quadrant_write[3] = bottom_write & bottom_select;
+  // write registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 4'b0000;
+    end
+    else begin
+      held <= held & read;
+      if (top_load) begin
+        held[0] <= ~top_parity;
+        held[2] <= top_parity;
+      end
+      if (bottom_load) begin
+        held[1] <= ~bottom_parity;
+        held[3] <= bottom_parity;
+      end
+    end
+  end
 
-  assign write[0] = top_write & ~top_parity;
-  assign write[1] = bottom_write & ~bottom_parity;
-  assign write[2] = top_write & top_parity;
-  assign write[3] = bottom_write & bottom_parity;
-  assign write_addr[0] = {record_column[top_owner], top_select};
-  assign write_addr[1] = {record_column[bottom_owner], bottom_select};
-  assign write_data[0] = top_select ? quadrant_data[1] : quadrant_data[0];
-  assign write_data[1] = bottom_select ? quadrant_data[3] : quadrant_data[2];
+  always_ff @(posedge clk) begin
+    if (top_load) begin
+      top_held_select <= top_select;
+      write_addr[0] <= {record_column[top_owner], top_select};
+      write_data[0] <= top_select ? quadrant_data[1] : quadrant_data[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bottom_load) begin
+      bottom_held_select <= bottom_select;
+      write_addr[1] <= {record_column[bottom_owner], bottom_select};
+      write_data[1] <= bottom_select ? quadrant_data[3] : quadrant_data[2];
+    end
+  end
+
+  assign quadrant_held[0] = (held[0] | held[2]) & ~top_held_select;
+  assign quadrant_held[1] = (held[0] | held[2]) & top_held_select;
+  assign quadrant_held[2] = (held[1] | held[3]) & ~bottom_held_select;
+  assign quadrant_held[3] = (held[1] | held[3]) & bottom_held_select;
+
+  // memory writes, a lookup first
+  assign write = held & ~read;
+  assign top_write = write[0] | write[2];
+  assign top_blocked = (held[0] & read[0]) | (held[2] & read[2]);
+  assign bottom_write = write[1] | write[3];
+  assign bottom_blocked = (held[1] & read[1]) | (held[3] & read[3]);
+
+  assign quadrant_write[0] = top_write & ~top_held_select;
+  assign quadrant_write[1] = top_write & top_held_select;
+  assign quadrant_write[2] = bottom_write & ~bottom_held_select;
+  assign quadrant_write[3] = bottom_write & bottom_held_select;
 
   // A write blocked for a seventh cycle drops mreq_ready for one cycle, so it
   // finds its memory free after eight cycles of waiting.

@@ -53,9 +53,9 @@ module ilp_ups #(
   logic [7:0][3:0][59:0] luma_rows;
   logic [7:0][1:0][59:0] chroma_rows;
   logic                  lane_capture;
-  logic                  lane_luma;
-  logic                  lane_odd;
-  logic                  lane_group;
+  logic [LANES-1:0]      lane_luma;
+  logic [LANES-1:0]      lane_odd;
+  logic [LANES-1:0]      lane_group;
   logic                  lane_first;
   logic [1:0]            lane_tag;
   logic [LANES-1:0][7:0] lane_sample;
@@ -94,7 +94,9 @@ module ilp_ups #(
   end
 
   // VERTICAL PASS
-  ilp_ups_vseq u_vseq (
+  ilp_ups_vseq #(
+    .LANES (LANES)
+  ) u_vseq (
     .clk          (clk),
     .rst          (rst),
     .done_tag     (done_tag),
@@ -149,9 +151,9 @@ module ilp_ups #(
     ilp_ups_vfilter u_lane (
       .clk           (clk),
       .capture       (lane_capture),
-      .luma          (lane_luma),
-      .odd           (lane_odd),
-      .group         (lane_group),
+      .luma          (lane_luma[l]),
+      .odd           (lane_odd[l]),
+      .group         (lane_group[l]),
       .luma_column   (luma_column),
       .chroma_column (chroma_column),
       .sample        (lane_sample[l])
@@ -182,7 +184,7 @@ module ilp_ups #(
 
   always_ff @(posedge clk) begin
     if (lane_capture) begin
-      half_group_q <= lane_group;
+      half_group_q <= lane_group[0];
       half_first_q <= lane_first;
       half_tag_q   <= lane_tag;
     end

@@ -1,36 +1,38 @@
 // Step sequencer of the vertical pass: transpose-memory reads, window loads and lane steps.
-module ilp_ups_vseq (
-  input  logic            clk,
-  input  logic            rst,
+module ilp_ups_vseq #(
+  parameter int LANES = 16
+) (
+  input  logic             clk,
+  input  logic             rst,
 
   // WRITER POSITION
-  input  logic [1:0]      done_tag,
-  input  logic [4:0]      done_rows,
+  input  logic [1:0]       done_tag,
+  input  logic [4:0]       done_rows,
 
   // OUTPUT CREDIT
-  input  logic            beat_taken,
+  input  logic             beat_taken,
 
   // READER POSITION
-  output logic [1:0]      read_tag,
-  output logic [4:0]      read_row,
+  output logic [1:0]       read_tag,
+  output logic [4:0]       read_row,
 
   // TRANSPOSE MEMORY READS
-  output logic [2:0]      mem_re,
-  output logic [2:0][6:0] mem_raddr,
+  output logic [2:0]       mem_re,
+  output logic [2:0][6:0]  mem_raddr,
 
   // WINDOW LOADS, AT THE END OF A STEP
-  output logic [7:0]      luma_shift,
-  output logic [7:0]      chroma_shift,
-  output logic [7:0]      chroma_load,
-  output logic [7:0][1:0] slice_bank,
+  output logic [7:0]       luma_shift,
+  output logic [7:0]       chroma_shift,
+  output logic [7:0]       chroma_load,
+  output logic [7:0][1:0]  slice_bank,
 
   // LANE STEP
-  output logic            lane_capture,
-  output logic            lane_luma,
-  output logic            lane_odd,
-  output logic            lane_group,
-  output logic            lane_first,
-  output logic [1:0]      lane_tag
+  output logic             lane_capture,
+  output logic [LANES-1:0] lane_luma,
+  output logic [LANES-1:0] lane_odd,
+  output logic [LANES-1:0] lane_group,
+  output logic             lane_first,
+  output logic [1:0]       lane_tag
 );
 
   // Word n of the ring sits at line n / 3 of memory (bank) n mod 3. Its slice
@@ -367,10 +369,30 @@ module ilp_ups_vseq (
 
   // LANE STEP
   assign lane_capture = go_q && active_run_q;
-  assign lane_luma    = !active_step_q[6];
-  assign lane_odd     = active_step_q[1];
-  assign lane_group   = active_step_q[0];
   assign lane_first   = active_step_q[6:1] == 6'd0;
   assign lane_tag     = active_tag_q;
+
+  // Every lane has its own copy of the tap controls, loaded with the running
+  // step, so that no register drives the multiplexers of all lanes. The keep
+  // attribute is on the process, which passes it to the flops, because
+  // synthesis merges equal flops even when their variables are marked keep.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic step_luma_q;
+    logic step_odd_q;
+    logic step_group_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (go_next) begin
+        step_luma_q  <= !step_q[6];
+        step_odd_q   <= step_q[1];
+        step_group_q <= step_q[0];
+      end
+    end
+
+    assign lane_luma[l]  = step_luma_q;
+    assign lane_odd[l]   = step_odd_q;
+    assign lane_group[l] = step_group_q;
+  end
 
 endmodule

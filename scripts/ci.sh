@@ -40,7 +40,7 @@ signoff_partial() {
 mkdir -p build/ci
 step model_selftest python3 model/ilp_model.py selftest
 step cases_current cases_current
-step function signoff_partial build/ci/function.log --only lock,design,bench,mutants -j 12 --out build/signoff/ci
+step function signoff_partial build/ci/function.log --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
 step flow make ci-flow NUM_CORES=8
 step early signoff_partial build/ci/early.log --early build/flow/6_scan_stitch.odb -j 8 --out build/signoff/early
 

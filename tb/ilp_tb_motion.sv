@@ -401,6 +401,7 @@ module ilp_tb_motion (
   int          request_mode = MODE_IDLE;
   logic        request_gaps = 1'b0;
   logic        top_only = 1'b0;        // lookups aimed at the top quadrants, so at one memory
+  logic        bottom_only = 1'b0;     // the same for the bottom quadrants
   int          lag = 0;                // rows the compensator stays behind the rows written
   int          follow_row = 0;         // place in the plan of the row the compensator works on
   logic        need_advance = 1'b1;
@@ -424,7 +425,7 @@ module ilp_tb_motion (
     int   width = int'(current.width);
     int   choice = int'(next_random() % 16);
     int   emb_x = int'(next_random() % (2 * width));
-    int   emb_y = 2 * int'(current.row) + (top_only ? 0 : int'(next_random() % 2));
+    int   emb_y = 2 * int'(current.row) + (top_only ? 0 : bottom_only ? 1 : int'(next_random() % 2));
     int   block = int'(next_random() % 4);
     row_t other;
     if (need_advance) begin

@@ -25,6 +25,8 @@ module ilp_tb_pixels (
   logic [256:0] expected_beat [$];           // {pred_first, pred_data}
   int          expected_macroblock [$];       // macroblock number of each expected beat
   int          expected_position [$];         // beat number inside its macroblock
+  int          expected_segment [$];
+  logic        expected_free [$];             // sample beat whose values are undefined
 
   initial begin
     bpix_valid = 1'b0;
@@ -114,6 +116,8 @@ module ilp_tb_pixels (
         expected_beat.push_back(expected);
         expected_macroblock.push_back(macroblock);
         expected_position.push_back(position);
+        expected_segment.push_back(segment_name.size() - 1);
+        expected_free.push_back(1'b0);
         position++;
       end
       $fclose(file);
@@ -126,6 +130,35 @@ module ilp_tb_pixels (
     segment_expected_start.push_back(expected_beat.size());
     $display("cases %s: %0d segments, %0d bpix_ beats, %0d pred_ beats", folder, names.size(),
              source_beat.size(), expected_beat.size());
+  endtask
+
+  // Segments built by the bench itself, after the case files.
+  task automatic append_segment(input string name, input int width, input int height, input int crop, input int ctrl);
+    segment_name.push_back(name);
+    segment_width.push_back(width);
+    segment_height.push_back(height);
+    segment_crop.push_back(crop);
+    segment_ctrl.push_back(ctrl);
+    segment_source_start.push_back(source_beat.size());
+    segment_expected_start.push_back(expected_beat.size());
+  endtask
+
+  // A macroblock of ramp samples whose output is checked by its header and beat count alone.
+  task automatic append_macroblock(input logic [63:0] header, input int beats_out);
+    int segment = segment_name.size() - 1;
+    int macroblock = expected_beat.size() > 0 ? expected_macroblock[expected_beat.size() - 1] + 1 : 0;
+    source_beat.push_back({1'b1, 64'd0, header});
+    for (int beat = 1; beat <= 24; beat++)
+      source_beat.push_back({1'b0, {16{8'(16 * beat)}} + 128'h0f0e0d0c0b0a09080706050403020100});
+    for (int beat = 0; beat <= beats_out; beat++) begin
+      expected_beat.push_back(beat == 0 ? {1'b1, 224'd0, 8'(beats_out), header[23:0]} : '0);
+      expected_macroblock.push_back(macroblock);
+      expected_position.push_back(beat);
+      expected_segment.push_back(segment);
+      expected_free.push_back(beat > 0);
+    end
+    segment_source_start[segment + 1] = source_beat.size();
+    segment_expected_start[segment + 1] = expected_beat.size();
   endtask
 
   function automatic int segment_of(input int beat);
@@ -157,6 +190,7 @@ module ilp_tb_pixels (
   logic [31:0] random_state = 32'h6a09e667;
   logic        source_gaps = 1'b0;
   logic        ready_random = 1'b0;
+  logic        slow_narrow_sink = 1'b0;   // pred_ready one cycle in three on one-column segments
 
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -231,7 +265,7 @@ module ilp_tb_pixels (
       if (pred_valid && pred_ready) begin
         if (check_index >= check_end)
           fail($sformatf("pred_ beat after the last expected one: first=%0d data=%h", pred_first, pred_data));
-        if ({pred_first, pred_data} !== expected_beat[check_index])
+        if (expected_free[check_index] ? pred_first !== 1'b0 : {pred_first, pred_data} !== expected_beat[check_index])
           fail($sformatf("pred_ beat %0d mismatch (segment %s, line %0d of pred.hex, macroblock %0d, beat %0d): expected first=%0d data=%h, seen first=%0d data=%h",
                          check_index, segment_name[segment_of(check_index)],
                          check_index - segment_expected_start[segment_of(check_index)] + 1, expected_macroblock[check_index],
@@ -247,7 +281,12 @@ module ilp_tb_pixels (
       hold_value = {pred_first, pred_data};
     end
 
-    pred_ready <= ready_random ? next_random() % 3 != 0 : 1'b1;
+    if (!ready_random)
+      pred_ready <= 1'b1;
+    else if (slow_narrow_sink && check_index < check_end && segment_width[expected_segment[check_index]] == 1)
+      pred_ready <= next_random() % 3 == 0;
+    else
+      pred_ready <= next_random() % 3 != 0;
   end
 
   // SUSTAINED RATE

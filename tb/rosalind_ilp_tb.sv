@@ -28,11 +28,16 @@ module rosalind_ilp_tb;
   int   core_high_ps;
   int   core_low_ps;
 
+  task automatic set_core_period(input real period_ns);
+    core_period_ns = period_ns;
+    core_high_ps = $rtoi(core_period_ns * 1000.0 + 0.5) / 2;
+    core_low_ps = $rtoi(core_period_ns * 1000.0 + 0.5) - core_high_ps;
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.909;
-    core_high_ps = $rtoi(core_period_ns * 1000.0 + 0.5) / 2;
-    core_low_ps = $rtoi(core_period_ns * 1000.0 + 0.5) - core_high_ps;
+    set_core_period(core_period_ns);
     forever begin
       #(core_low_ps / 1000.0) core_clk = 1'b1;
       #(core_high_ps / 1000.0) core_clk = 1'b0;
@@ -420,13 +425,47 @@ module rosalind_ilp_tb;
   endtask
 
   // RUN: EDGES
+  localparam int LAST_COLUMN_LATENCY = 1000;   // core cycles from the last bpix_ beat to the last pred_ beat
+
   task automatic run_edges(input string cases);
-    int macroblocks;
+    int          macroblocks;
+    int          segment;
+    int unsigned deadline;
+    logic [63:0] header;
+
     pixels.load({cases, "/edges"});
     macroblocks = pixels.macroblocks_in(0, pixels.segments() - 1);
     set_watchdog(macroblocks, 400);
     stream_all(0, pixels.segments() - 1);
     check_macroblock_counts(pixels.source_macroblocks_in(0, pixels.segments() - 1), macroblocks);
+
+    // A macroblock at the last column whose header wrongly sets avail_right. The picture width alone
+    // must end the wait for a right neighbour, so it leaves with no bpix_ beat after it. The
+    // macroblock before it starts the picture, so that the set is active by then. The samples are
+    // undefined, so only the header beats and the beat counts are compared.
+    segment = pixels.segments();
+    pixels.append_segment("last column with avail_right", 120, 1, 0, 1);
+    header = '0;
+    header[30:25] = 6'd30;
+    header[24] = 1'b1;
+    header[23:16] = 8'd22;
+    pixels.append_macroblock(header, 48);
+    header[61] = 1'b1;
+    header[24] = 1'b0;
+    header[7:0] = 8'd119;
+    pixels.append_macroblock(header, 48);
+    configure_segment(segment);
+    pixels.expect_segments(segment, segment);
+    pixels.stream(segment, segment);
+    wait_source();
+    deadline = core_cycle + LAST_COLUMN_LATENCY;
+    while (!pixels.check_done()) begin
+      if (core_cycle > deadline)
+        fail($sformatf("macroblock 119,0 not sent within %0d cycles of its last beat, so the last column waits for a right neighbour",
+                       LAST_COLUMN_LATENCY));
+      @(posedge core_clk);
+    end
+    $display("last column: sent within %0d cycles", core_cycle + LAST_COLUMN_LATENCY - deadline);
   endtask
 
   // RUN: MOTION
@@ -435,6 +474,7 @@ module rosalind_ilp_tb;
 
   task automatic run_motion();
     int unsigned stall_bound, longest_bound, request_stall_bound;
+    string       quadrants [2] = '{"top", "bottom"};
 
     set_watchdog(0, 0);
     ring.configure(MOTION_WIDTH, MOTION_HEIGHT, 0, 3);
@@ -449,35 +489,40 @@ module rosalind_ilp_tb;
     motion.push_advance(8'hfe, 0);
     wait_motion_quiet();
 
-    // a request every cycle on the row being written, all on the memory being written
-    motion.queue_picture(8'hfe, MOTION_WIDTH, MOTION_HEIGHT);
-    motion.queue_picture(8'hff, MOTION_WIDTH, MOTION_HEIGHT);
+    // A request every cycle on the row being written, all on the memory being written. The top
+    // quadrants' memory takes them for two pictures, then the bottom quadrants' memory.
     motion.lag = 0;
-    motion.top_only = 1'b1;
-    motion.reset_counts();
-    motion.count_enable = 1'b1;
-    motion.request_mode = MODE_FOLLOW;
-    wait_motion_written();
-    motion.count_enable = 1'b0;
+    for (int half = 0; half < 2; half++) begin
+      motion.queue_picture(8'hfe + 8'(2 * half), MOTION_WIDTH, MOTION_HEIGHT);
+      motion.queue_picture(8'hff + 8'(2 * half), MOTION_WIDTH, MOTION_HEIGHT);
+      motion.top_only = half == 0;
+      motion.bottom_only = half == 1;
+      motion.reset_counts();
+      motion.count_enable = 1'b1;
+      motion.request_mode = MODE_FOLLOW;
+      wait_motion_written();
+      motion.count_enable = 1'b0;
 
-    // Each of the four words of a macroblock waits at most 8 cycles and then takes the memory,
-    // so a macroblock holds the write path for at most 36 cycles against its 9 beats.
-    stall_bound = 27 * motion.counted_macroblocks + 64;
-    longest_bound = 48;
-    request_stall_bound = 4 * motion.counted_macroblocks + 16;
-    $display("motion: bmv_ready low for %0d cycles over %0d macroblocks (bound %0d), longest %0d (bound %0d); mreq_ready low for %0d cycles (bound %0d)",
-             motion.bmv_stall_cycles, motion.counted_macroblocks, stall_bound, motion.bmv_stall_longest, longest_bound,
-             motion.mreq_stall_cycles, request_stall_bound);
-    if (motion.bmv_stall_cycles > stall_bound || motion.bmv_stall_longest > longest_bound)
-      fail("base motion writes starved by lookups: bmv_ready low beyond the bound");
-    if (motion.mreq_stall_cycles > request_stall_bound)
-      fail("mreq_ready low beyond one cycle for each word written");
+      // Each of the four words of a macroblock waits at most 8 cycles and then takes the memory,
+      // so a macroblock holds the write path for at most 36 cycles against its 9 beats.
+      stall_bound = 27 * motion.counted_macroblocks + 64;
+      longest_bound = 48;
+      request_stall_bound = 4 * motion.counted_macroblocks + 16;
+      $display("motion, %s quadrants: bmv_ready low for %0d cycles over %0d macroblocks (bound %0d), longest %0d (bound %0d); mreq_ready low for %0d cycles (bound %0d)",
+               quadrants[half], motion.bmv_stall_cycles, motion.counted_macroblocks, stall_bound,
+               motion.bmv_stall_longest, longest_bound, motion.mreq_stall_cycles, request_stall_bound);
+      if (motion.bmv_stall_cycles > stall_bound || motion.bmv_stall_longest > longest_bound)
+        fail("base motion writes starved by lookups: bmv_ready low beyond the bound");
+      if (motion.mreq_stall_cycles > request_stall_bound)
+        fail("mreq_ready low beyond one cycle for each word written");
+    end
 
     // base motion runs ahead of the compensator and waits for its slots
     motion.top_only = 1'b0;
+    motion.bottom_only = 1'b0;
     motion.lag = 1;
-    motion.queue_picture(8'h00, MOTION_WIDTH, MOTION_HEIGHT);
-    motion.queue_picture(8'h01, MOTION_WIDTH, MOTION_HEIGHT);
+    motion.queue_picture(8'h02, MOTION_WIDTH, MOTION_HEIGHT);
+    motion.queue_picture(8'h03, MOTION_WIDTH, MOTION_HEIGHT);
     wait_motion_written();
     wait_follow_row(motion.plan.size() - 1);
     wait_core(64);
@@ -485,13 +530,13 @@ module rosalind_ilp_tb;
     // every column of the widest picture, and row numbers up to the tallest
     ring.configure(120, 2, 0, 3);
     motion.lag = 0;
-    motion.queue_picture(8'h02, 120, 2);
+    motion.queue_picture(8'h04, 120, 2);
     wait_motion_written();
     wait_follow_row(motion.plan.size() - 1);
     wait_core(64);
     ring.configure(2, 68, 0, 3);
     motion.lag = 1;
-    motion.queue_picture(8'h03, 2, 68);
+    motion.queue_picture(8'h05, 2, 68);
     wait_motion_written();
     wait_follow_row(motion.plan.size() - 1);
     wait_core(64);
@@ -499,17 +544,88 @@ module rosalind_ilp_tb;
     // Requests beyond the picture come last, so that nothing checked after them depends on
     // whether a row beyond the last one releases the rows before it.
     motion.request_mode = MODE_DIRECT;
-    motion.push_lookup(8'h03, 3, 2 * 67 + 1, 2);
+    motion.push_lookup(8'h05, 3, 2 * 67 + 1, 2);
     motion.push_lookup(8'hfd, 0, 0, 0);
-    motion.push_lookup(8'h03, 4, 2 * 67, 0);
+    motion.push_lookup(8'h05, 4, 2 * 67, 0);
     for (int y = 2 * 68; y < 256; y += 13)
-      motion.push_lookup(8'h03, y % 4, y, 1);
+      motion.push_lookup(8'h05, y % 4, y, 1);
     wait_motion_quiet();
     motion.report();
   endtask
 
+  // STATUS TRANSFER PERIOD
+  // Back-to-back reads of one counter's low byte during traffic. A change lies between the read
+  // that shows it and the read before, so two changes must span at least the 256-cycle copy period,
+  // less a ring cycle of synchronizer jitter at each end.
+  localparam real RING_PERIOD_NS = 10.0;
+
+  logic        watching = 1'b0;
+  logic        watching_stopped = 1'b1;
+  int unsigned copies_seen = 0;
+
+  task automatic watch_status_copies(input logic [6:0] address);
+    logic [7:0] value, last_value;
+    realtime    read_time, last_read_time, change_floor;
+    realtime    shortest = 0.0;
+    logic       change_seen = 1'b0;
+    realtime    limit = 256.0 * core_period_ns - 2.0 * RING_PERIOD_NS;
+
+    watching_stopped = 1'b0;
+    ring.read(address, last_value);
+    last_read_time = $realtime;
+    while (watching) begin
+      ring.read(address, value);
+      read_time = $realtime;
+      if (value != last_value) begin
+        if (change_seen && read_time - change_floor < limit)
+          fail($sformatf("register %02h changed twice within %0.1f ns, less than the 256 core cycles between status transfers",
+                         address, read_time - change_floor));
+        if (change_seen && (shortest == 0.0 || read_time - change_floor < shortest))
+          shortest = read_time - change_floor;
+        change_floor = last_read_time;
+        change_seen = 1'b1;
+        copies_seen++;
+      end
+      last_value = value;
+      last_read_time = read_time;
+    end
+    $display("status: %0d changes of register %02h, closest pair at most %0.1f ns apart (limit %0.1f ns)", copies_seen,
+             address, shortest, limit);
+    watching_stopped = 1'b1;
+  endtask
+
+  // The core clock is slowed for this check. At 909 ps one status transfer lasts some 60 core
+  // cycles, so a copy period cut short by less than that would not show.
+  localparam real STATUS_CORE_PERIOD_NS = 2.9;
+
+  task automatic check_status_period(input string cases);
+    int  macroblocks;
+    real period_before = core_period_ns;
+
+    pixels.load({cases, "/sustained"});
+    macroblocks = pixels.macroblocks_in(0, 0);
+    set_watchdog(macroblocks, 400);
+    configure_segment(0);
+    set_core_period(STATUS_CORE_PERIOD_NS);
+
+    watching = 1'b1;
+    fork
+      watch_status_copies(REG_MBB_FILTER);
+    join_none
+    pixels.expect_segments(0, 0);
+    pixels.stream(0, 0);
+    wait_output();
+    watching = 1'b0;
+    while (!watching_stopped)
+      @(posedge ring_clk);
+    if (copies_seen < 8)
+      fail($sformatf("bench sequence error: %0d counter changes seen, too few to check the status transfer period", copies_seen));
+    check_macroblock_counts(pixels.source_macroblocks_in(0, 0), macroblocks);
+    set_core_period(period_before);
+  endtask
+
   // RUN: RING
-  task automatic run_ring();
+  task automatic run_ring(input string cases);
     logic [7:0] value;
     // each address one bit away from this node's, and two more
     logic [7:0] other_node [10] = '{8'h14, 8'h17, 8'h11, 8'h1d, 8'h05, 8'h35, 8'h55, 8'h95, 8'h00, 8'hff};
@@ -588,6 +704,8 @@ module rosalind_ilp_tb;
       motion.push_lookup(8'h32, x, 3, 0);
     wait_motion_quiet();
     motion.report();
+
+    check_status_period(cases);
     $display("ring: %0d bytes forwarded unchanged, %0d read bytes replaced", ring.forwarded_bytes, ring.replaced_bytes);
   endtask
 
@@ -750,8 +868,11 @@ module rosalind_ilp_tb;
     pixels.load({cases, "/", folder});
     set_watchdog(pixels.macroblocks_in(0, pixels.segments() - 1), 1200);
 
+    // On one-column segments the sink is slower than the upsampler, so the first beat of a
+    // macroblock often meets a port still holding the last beat of the one before.
     pixels.source_gaps = 1'b1;
     pixels.ready_random = 1'b1;
+    pixels.slow_narrow_sink = 1'b1;
     motion.source_gaps = 1'b1;
     motion.request_gaps = 1'b1;
     motion.lag = 1;
@@ -800,7 +921,7 @@ module rosalind_ilp_tb;
       "power_virus":  run_power_virus(cases);
       "edges":        run_edges(cases);
       "motion":       run_motion();
-      "ring":         run_ring();
+      "ring":         run_ring(cases);
       "core_reset":   run_core_reset(cases);
       "ring_reset":   run_ring_reset();
       "backpressure": run_backpressure(cases, folder);

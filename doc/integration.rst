@@ -1,0 +1,62 @@
+Integration notes
+=================
+
+``rosalind_ilp`` is one flat hard block. Its ports and their behaviour are in the interface note, and this note covers what the chip needs to place, feed and time it.
+
+Outline and pins
+----------------
+
+The block is a 2:1 rectangle with its long edge to the south. The outline follows the synthesized netlist at 53% utilization until RTL freeze, when its height is fixed in ``flow/settings.tcl``. The first placement (runs/, first placement record) gave a die of 313.2 x 156.6 um.
+
+Every bus pin is on the south edge, in the order of ``flow/pin_order.txt``, which is the pin order handed to the neighbours: from west to east the base motion, motion request and response, base samples, ``core_clk`` and ``core_rst_n``, then the predicted samples, each bus with bit 0 to the west. South pins are on M5. The ring, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the west edge, centred, on M4.
+
+Signals use M1 to M7. M8 and M9 carry power only, so the chip may route over the block on M8 and above only where it keeps clear of the block's straps.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Its grid ends in M9 straps of 1.6 um, a VDD and VSS pair every 6.25 um, under a checkerboard of 16 um bumps at a 50 um pitch centred on the die. The bump array must be the chip's, at the same pitch and phase. Static drop at the power-virus load was 6.6 mV on VDD and 6.1 mV on VSS on the placed grid (runs/, grid IR record), against the 16.8 mV that the specification allows at the unscaled load. The specification's 3% is the block's whole share. A chip-level grid that adds drop above M9 must take it from that share.
+
+Clocks and resets
+-----------------
+
+``core_clk`` is 909 ps in the functional mode. ``ring_clk`` is 10 ns and has no phase relation to it. Both resets are asynchronous at the pins and are synchronized inside, so neither needs timing at the chip beyond its 410 ps input budget.
+
+Port budgets are counted from the mean clock arrival at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - bpix\_, bmv\_
+     - 410 ps
+     - 410 ps
+   * - pred\_
+     - 365 ps
+     - 365 ps
+   * - mreq\_, mrsp\_
+     - 320 ps
+     - 320 ps
+   * - ring
+     - 5 ns on ring_clk
+     - 5 ns on ring_clk
+   * - resets, scan ports in the functional mode
+     - 410 ps
+     - 410 ps
+
+Test
+----
+
+``scan_en`` and ``scan_mode`` are both 0 in the functional mode and both 1 in the shift mode, where both clocks run at 100 MHz. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``. The scan flops have only an inverted output, so a chain with an odd number of flops returns its data inverted. The chain lengths and inversions are written by the flow into ``build/flow/scan_chains.txt``.
+
+Register ring
+-------------
+
+The ring node answers to address 0x15. Its register map is in the interface note.
+
+Hand-off views
+--------------
+
+The Makefile builds the placed database today. The routed GDS, LEF, Liberty, netlist, SPEF and SDC views come with the first full pass through routing, which has not been run yet.
