@@ -18,7 +18,7 @@ Checked and found sound: 140 cycles a macroblock needed and about 1.46 times mar
      - Bottom border. Macroblock (60,30) over intra (60,31) with a strong top edge: whole-picture resampling gives enhancement luma row 31 = 102 where the plan gives 100. Luma rows 23 to 31 and chroma rows 13 to 15 of every macroblock above the last row differ. Exact output needs base luma rows 10 to 15 of every column (960 words) and the row buffer has 768.
      - high
      - The memories stand. The bottom border rule is the block's defined output in the specification and a listed deviation in the README. The model reports how many samples differ from whole-picture resampling.
-     - edges run, segment with two intra rows and a strong edge, against the model; difference count in runs/
+     - edges run, segment with two intra rows and a strong edge, against the model; difference counts in the R1 record in runs/
    * - R2
      - Commit toggle. A ring reset after an odd number of commits makes the core load defaults; a core reset released while the ring writes loads an uncommitted set; a commit in mid-picture changes the tail of the previous picture.
      - high
@@ -38,7 +38,7 @@ Checked and found sound: 140 cycles a macroblock needed and about 1.46 times mar
      - Static IR with one feed point per bump and over-counted SRAM power: about 5% drop against 2.4%, and the east 20 um outside every bump cell.
      - high
      - Bump array centred on the die, 16 um pads fed at every M9 strap under them, M8 and M9 sized from a floorplan IR run before RTL freeze.
-     - floorplan IR run (runs/)
+     - IR run on the placed grid (grid IR record in runs/)
    * - R6
      - SRAM power counted 3.7 times: the fakeram Liberty already states about 3 mW of clock power.
      - high
@@ -78,7 +78,7 @@ Checked and found sound: 140 cycles a macroblock needed and about 1.46 times mar
      - Standard-cell area set low, and the platform's DONT_USE list bars SDF* and ICG*.
      - low
      - Budget 8,000 um2; outline from the trial netlist with scan; DONT_USE replaced.
-     - trial synthesis with scan (runs/)
+     - trial synthesis with scan (first placement record in runs/)
    * - S1
      - At a picture end the release rule frees the slot that already holds row 0 of the next picture, when "new picture" is read as "tag differs".
      - high
@@ -108,4 +108,4 @@ Checked and found sound: 140 cycles a macroblock needed and about 1.46 times mar
      - Cropping has no defined effect on ``pred_``.
      - medium
      - The output packer drops whole beats beyond the crop edge in the last macroblock row, the header gives the beat count, and taps use the coded lines.
-     - edges run, cropping segment
+     - edges run, cropping segments, among them a 1 x 68 base with 8 lines cropped
