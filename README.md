@@ -24,7 +24,7 @@ The design is **not signed off**. The RTL, bench and placed database of the tria
 | coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (default draw) | signoff mutants |
 
-Figures that involve an SRAM's timing rest on the kit's typical-only fakeram Liberty and are estimates.
+Every figure comes from the RTL and scripts of commit 6740fae, in the run named beside it. Figures that involve an SRAM's timing rest on the kit's typical-only fakeram Liberty and are estimates. A clean clone ran `make ci` in 26 minutes with every step passing.
 
 ## Deviations from the plan
 
