@@ -22,10 +22,12 @@ export NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 RUN_STAGE = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 
-.PHONY: synth floorplan place ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
+.PHONY: synth floorplan place cts global-route ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
+cts: $(FLOW_BUILD)/8_cts.odb
+global-route: $(FLOW_BUILD)/9_global_route.odb
 ci-flow: flow-checks check-floorplan
 
 # STAMPS
@@ -39,6 +41,10 @@ HASH_global_place = $(FLOW_BUILD)/4_pdn.odb flow/global_place.tcl constraints/fu
 HASH_scan_stitch = $(FLOW_BUILD)/5_global_place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
 HASH_detail_place = $(FLOW_BUILD)/6_scan_stitch.odb flow/detail_place.tcl flow/path_summary.tcl constraints/func.sdc \
   $(STAGE_COMMON)
+# The stages from the tree on read both corners in place of the common libraries.
+STAGE_CORNERS := flow/settings.tcl flow/corners.tcl flow/stage_reports.tcl
+HASH_cts = $(FLOW_BUILD)/7_detail_place.odb flow/cts.tcl flow/path_summary.tcl constraints/func.sdc $(STAGE_CORNERS)
+HASH_global_route = $(FLOW_BUILD)/8_cts.odb flow/global_route.tcl constraints/func.sdc $(STAGE_CORNERS)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -52,6 +58,8 @@ $(STAMPS)/pdn.sha: | $(FLOW_BUILD)/3_scan.odb
 $(STAMPS)/global_place.sha: | $(FLOW_BUILD)/4_pdn.odb
 $(STAMPS)/scan_stitch.sha: | $(FLOW_BUILD)/5_global_place.odb
 $(STAMPS)/detail_place.sha: | $(FLOW_BUILD)/6_scan_stitch.odb
+$(STAMPS)/cts.sha: | $(FLOW_BUILD)/7_detail_place.odb
+$(STAMPS)/global_route.sha: | $(FLOW_BUILD)/8_cts.odb
 
 # SRAM VIEWS
 $(FLOW_BUILD)/lib/%.lib: flow/sram_lib.tcl
@@ -80,6 +88,10 @@ $(FLOW_BUILD)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
 	$(call RUN_STAGE,scan_stitch)
 $(FLOW_BUILD)/7_detail_place.odb: $(STAMPS)/detail_place.sha
 	$(call RUN_STAGE,detail_place)
+$(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts.sha
+	$(call RUN_STAGE,cts)
+$(FLOW_BUILD)/9_global_route.odb: $(STAMPS)/global_route.sha
+	$(call RUN_STAGE,global_route)
 
 # CHECKS
 flow-checks: $(FLOW_BUILD)/6_scan_stitch.odb

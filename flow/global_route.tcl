@@ -1,0 +1,31 @@
+source flow/settings.tcl
+read_db $::env(FLOW_BUILD)/8_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_dont_use $dont_use_cells
+source flow/stage_reports.tcl
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# M8 and M9 carry only the power grid. Overflow is allowed here, so that its map and the timing can be read.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_report_file $reports/9_congestion.rpt -allow_congestion -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+write_corner_slack $reports/9_slack.txt
+report_clock_latency -digits 1 > $reports/9_clock_latency.txt
+report_clock_skew -setup -digits 1 > $reports/9_clock_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/9_clock_skew.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/9_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -digits 1 > $reports/9_hold_paths.txt
+source flow/path_summary.tcl
+write_path_summary $reports/9_worst_paths.txt 200
+write_area $reports/9_area.txt
+
+write_db $::env(FLOW_BUILD)/9_global_route.odb

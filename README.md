@@ -4,14 +4,14 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 ![Placed rosalind_ilp: SRAMs along the north edge, placement density below](runs/placed.png)
 
-The design is **not signed off**. The RTL, bench and placed database of the trial netlist are in place; clock tree, routing, GDS and the full sign-off run come next.
+The design is **not signed off**. The RTL, bench and placed database of the trial netlist are in place, and the clock tree and global route have run once: setup at SS is met after the tree (+3.6 ps) and misses by 72 ps at global route, on the deblocking filter's pass-select fan-out. Detailed routing, GDS and the full sign-off run come next.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | worst setup slack +55.8 ps after placement, ideal clocks, 5% OCV, scan flops and clock gates in | runs/003-timing-fixes.rst |
-| hold | 8 ps at FF | not run (no clock tree yet) | |
+| hold | 8 ps uncertainty, at FF | +0.6 ps after the tree and repair; -5.1 ps at 31 endpoints with global-route parasitics | runs/005-clock-tree.rst |
 | sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | bench run sustained |
 | macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
 | motion response | exactly 5 cycles | 5 cycles, checked on every response | bench runs motion, power_virus |
@@ -33,7 +33,7 @@ Every figure comes from the RTL and scripts of commit 6740fae, in the run named 
 
 ## Open
 
-- Clock tree, hold at FF, routing, GDS, hand-off views and the full sign-off run.
+- Setup at global route (-72.0 ps at SS, all on `u_dbf.u_filter.phase_h` into the working array) and hold at FF (-5.1 ps), then detailed routing, GDS, hand-off views and the full sign-off run.
 - Scan shift simulation through every chain, the four-state reset check, and IR at the clock tree's buffers.
 - Surviving mutants. In the default draw one survives: the inverted load condition of the motion write buffer's done registers (`rtl/ilp_mot_write.sv`, line 148). A SymbiYosys proof with every input of the module free showed that it never changes `done_valid`, nor the done fields while `done_valid` is set, and nothing else reads them; the sign-off's own prover did not settle it in its time. The draw with `--seed 2` leaves three that have no test yet: the acknowledge condition in `ilp_ring_receive` (it appears to delay the status copy by one ring cycle), a bit of the row-buffer store count in `ilp_dbf_filter` (the write-back would take four cycles instead of two), and the slot-taken term of `next_ready` in `ilp_dbf`.
 - The limits file plans 96,000 cells for the size check, twice the 48,000 of the requirements. The synthesized netlist has 83,824 cells, which passes that bar and would fail one set from 48,000.
@@ -61,5 +61,6 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 - `make ci` is the test command: model self-test, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database.
 - `make place` runs synthesis through detailed placement into `build/flow/`.
+- `make cts` and `make global-route` build the clock tree with timing and hold repair at both corners, then route globally.
 - `make ir` solves static IR on the placed grid, `make picture-place` draws `runs/placed.png`.
 - `make cases` regenerates `tests/cases/` from the model.
