@@ -398,7 +398,7 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each is synchronized into its own domain in two flops, so the logic enters reset two edges of its clock after the pin falls and leaves it two edges after the pin rises. The clock must run during a reset.
 
-A core reset alone clears every pipeline and drops every transfer in flight, including transfers accepted just before the internal reset asserts and motion requests not yet answered. ``bpix_ready``, ``bmv_ready`` and ``mreq_ready`` are low from the edge after the internal reset asserts (three edges after the pin falls) until the core holds a configuration, and a transfer taken in the cycle before is dropped with the rest, which it requests from the ring after every core reset. ``pred_valid`` and ``mrsp_valid`` are low during the reset. After the reset, intake discards ``bpix_`` and ``bmv_`` beats until a header with ``pic_start`` set, predicted output restarts with a header beat, the motion row slots are empty, and the ring counters restart from zero.
+A core reset alone clears every pipeline and drops every transfer in flight, including transfers accepted just before the internal reset asserts and motion requests not yet answered. ``bpix_ready``, ``bmv_ready`` and ``mreq_ready`` are low from the edge after the internal reset asserts (three edges after the pin falls) until the core holds a configuration, and a transfer taken in the cycle before is dropped with the rest, which it requests from the ring after every core reset. ``pred_valid``, ``pred_first`` and ``mrsp_valid`` are low during the reset. After the reset, intake discards ``bpix_`` and ``bmv_`` beats until a header with ``pic_start`` set, predicted output restarts with a header beat, the motion row slots are empty, and the ring counters restart from zero.
 
 A ring reset alone returns the ring registers and the committed copy to their reset values and the transfers to idle. The ring output is idle (``ring_out_frame`` low) during the reset. The core keeps its configuration, so traffic continues, and the COMMIT register reads 0 until the next commit completes.
 

@@ -121,6 +121,31 @@ module ilp_dbf_filter (
     end
   end
 
+  // Every array row has its own copy of phase_h, so that no register drives
+  // the data select of all 3,072 array flops. The keep attribute is on the
+  // process because synthesis merges equal flops otherwise.
+  logic [15:0] luma_row_h;
+  logic [7:0]  chroma_row_h;
+
+  for (genvar i = 0; i < 24; i++) begin : g_row_h
+    logic row_h;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst || start_v) begin
+        row_h <= 1'b0;
+      end else if (h_start_now) begin
+        row_h <= 1'b1;
+      end
+    end
+
+    if (i < 16) begin : g_luma
+      assign luma_row_h[i] = row_h;
+    end else begin : g_chroma
+      assign chroma_row_h[i - 16] = row_h;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_v) begin
       read_slot  <= new_slot;
@@ -465,18 +490,20 @@ module ilp_dbf_filter (
   end
 
   always_ff @(posedge clk) begin
-    if (luma_shift && !phase_h) begin
-      for (int i = 0; i < 15; i++) begin
+    for (int i = 0; i < 15; i++) begin
+      if (luma_shift && !luma_row_h[i]) begin
         for (int j = 0; j < 16; j++) begin
           luma_array[i][j] <= luma_array[i + 1][j];
         end
       end
+    end
+    if (luma_shift && !luma_row_h[15]) begin
       for (int j = 0; j < 16; j++) begin
         luma_array[15][j] <= line_out[4 + j];
       end
     end
-    if (luma_shift && phase_h) begin
-      for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 16; i++) begin
+      if (luma_shift && luma_row_h[i]) begin
         for (int j = 0; j < 15; j++) begin
           luma_array[i][j] <= luma_array[i][j + 1];
         end
@@ -486,26 +513,32 @@ module ilp_dbf_filter (
   end
 
   always_ff @(posedge clk) begin
-    if (chroma_shift && !phase_h) begin
-      for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 7; i++) begin
+      if (chroma_shift && !chroma_row_h[i]) begin
         for (int j = 0; j < 16; j++) begin
           chroma_array[i][j] <= chroma_array[i + 1][j];
         end
       end
+    end
+    if (chroma_shift && !chroma_row_h[7]) begin
       for (int j = 0; j < 16; j++) begin
         chroma_array[7][j] <= returning_chroma[j];
       end
     end
-    if (chroma_shift && phase_h) begin
-      for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 8; i++) begin
+      if (chroma_shift && chroma_row_h[i]) begin
         for (int j = 0; j < 7; j++) begin
           chroma_array[i][j]     <= chroma_array[i][j + 1];
           chroma_array[i][8 + j] <= chroma_array[i][9 + j];
         end
       end
-      for (int k = 0; k < 4; k++) begin
-        chroma_array[k][7]      <= line_out[a_sample(2 * k)];
-        chroma_array[k][15]     <= line_out[a_sample(2 * k + 1)];
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (chroma_shift && chroma_row_h[k]) begin
+        chroma_array[k][7]  <= line_out[a_sample(2 * k)];
+        chroma_array[k][15] <= line_out[a_sample(2 * k + 1)];
+      end
+      if (chroma_shift && chroma_row_h[4 + k]) begin
         chroma_array[4 + k][7]  <= line_out[b_sample(2 * k)];
         chroma_array[4 + k][15] <= line_out[b_sample(2 * k + 1)];
       end

@@ -133,21 +133,31 @@ module ilp_out (
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      pred_first <= 1'b0;
+    end else if (port_free) begin
+      if (header_owed_q) begin
+        pred_first <= 1'b1;
+      end else if (skid_valid_q) begin
+        pred_first <= 1'b0;
+      end else if (take) begin
+        pred_first <= ups_first;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (port_free) begin
       if (header_owed_q) begin
-        pred_first  <= 1'b1;
         pred_data   <= {224'd0, header_q};
         port_last_q <= header_last_q;
       end else if (skid_valid_q) begin
-        pred_first  <= 1'b0;
         pred_data   <= skid_data_q;
         port_last_q <= skid_last_q;
       end else if (take && ups_first) begin
-        pred_first  <= 1'b1;
         pred_data   <= {224'd0, header};
         port_last_q <= header_last;
       end else if (take) begin
-        pred_first  <= 1'b0;
         pred_data   <= ups_data;
         port_last_q <= beat_last;
       end
