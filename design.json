@@ -76,7 +76,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

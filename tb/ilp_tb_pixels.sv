@@ -191,6 +191,7 @@ module ilp_tb_pixels (
   logic        source_gaps = 1'b0;
   logic        ready_random = 1'b0;
   logic        slow_narrow_sink = 1'b0;   // pred_ready one cycle in three on one-column segments
+  logic        sink_held = 1'b0;          // pred_ready low whatever the other modes say
 
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -281,7 +282,9 @@ module ilp_tb_pixels (
       hold_value = {pred_first, pred_data};
     end
 
-    if (!ready_random)
+    if (sink_held)
+      pred_ready <= 1'b0;
+    else if (!ready_random)
       pred_ready <= 1'b1;
     else if (slow_narrow_sink && check_index < check_end && segment_width[expected_segment[check_index]] == 1)
       pred_ready <= next_random() % 3 == 0;

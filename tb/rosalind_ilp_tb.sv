@@ -897,6 +897,50 @@ module rosalind_ilp_tb;
                             pixels.macroblocks_in(0, pixels.segments() - 1));
   endtask
 
+  // RUN: STALL
+  // The sink stops until the intake has refused a beat for a long stretch, so that every buffer
+  // behind it is full, and then takes at full rate again. This repeats at a few points of the picture.
+  localparam int BLOCKED_CYCLES = 200;
+
+  task automatic hold_sink_until_blocked();
+    int blocked = 0;
+    int cycles = 0;
+    pixels.sink_held = 1'b1;
+    while (blocked < BLOCKED_CYCLES) begin
+      @(posedge core_clk);
+      if (pixels.source_done())
+        fail("bench sequence error: the source ran dry before the intake refused a beat");
+      if (cycles > 20000)
+        fail("bpix_ready never stayed low while pred_ready was held low");
+      blocked = bpix_valid && !bpix_ready ? blocked + 1 : 0;
+      cycles++;
+    end
+    $display("stall: intake blocked %0d cycles after %0d cycles with pred_ready low, %0d macroblocks out",
+             blocked, cycles, pixels.header_cycle.size());
+    pixels.sink_held = 1'b0;
+  endtask
+
+  task automatic run_stall(input string cases);
+    int macroblocks;
+    int stops [3] = '{0, 11, 37};
+
+    pixels.load({cases, "/sustained"});
+    macroblocks = pixels.macroblocks_in(0, 0);
+    if (macroblocks < 48)
+      fail("bench sequence error: stall needs a segment of at least 48 macroblocks");
+    set_watchdog(macroblocks, 600);
+    configure_segment(0);
+    pixels.expect_segments(0, 0);
+    pixels.stream(0, 0);
+    foreach (stops[i]) begin
+      while (pixels.header_cycle.size() < stops[i])
+        @(posedge core_clk);
+      hold_sink_until_blocked();
+    end
+    wait_output();
+    check_macroblock_counts(pixels.source_macroblocks_in(0, 0), macroblocks);
+  endtask
+
   // RUN SELECTION
   initial begin
     string test;
@@ -925,6 +969,7 @@ module rosalind_ilp_tb;
       "core_reset":   run_core_reset(cases);
       "ring_reset":   run_ring_reset();
       "backpressure": run_backpressure(cases, folder);
+      "stall":        run_stall(cases);
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
