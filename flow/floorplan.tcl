@@ -10,7 +10,7 @@ foreach master {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
   read_lef $platform/lef/$master.lef
 }
 source flow/libraries.tcl
-read_verilog $::env(NETLIST)
+read_verilog $::env(SYNTH_NETLIST)
 link_design rosalind_ilp
 
 set block [ord::get_db_block]

@@ -18,23 +18,29 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/rosalind_ilp/base
 
 export FLOW_HOME FLOW_BUILD
 export SRAM_LIB_DIR := $(abspath $(FLOW_BUILD)/lib)
-export NETLIST := $(FLOW_BUILD)/1_synth.v
+export SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-RUN_STAGE = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+RUN_STAGE = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(or $(2),$(1)).log
 
-.PHONY: synth floorplan place cts global-route ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
 cts: $(FLOW_BUILD)/8_cts.odb
 global-route: $(FLOW_BUILD)/9_global_route.odb
-ci-flow: flow-checks check-floorplan
+route: $(FLOW_BUILD)/10_detail_route.odb
+eco: $(FLOW_BUILD)/11_eco.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/reports/12_slack.txt
+gds: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_slow.lib $(FLOW_BUILD)/final_fast.lib \
+  $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
+ci-flow: flow-checks check-floorplan check-floorplan-fails
 
 # STAMPS
 STAGE_COMMON := flow/settings.tcl flow/libraries.tcl
 HASH_synth = $(RTL_FILES) flow/config.mk flow/synth.tcl $(SRAM_LIBS)
 VARS_synth = $(LANES) $(DONT_USE_CELLS)
-HASH_floorplan = $(NETLIST) flow/floorplan.tcl flow/pin_order.txt $(STAGE_COMMON)
+HASH_floorplan = $(SYNTH_NETLIST) flow/floorplan.tcl flow/pin_order.txt $(STAGE_COMMON)
 HASH_scan_swap = $(FLOW_BUILD)/2_floorplan.odb flow/scan_swap.tcl $(STAGE_COMMON)
 HASH_pdn = $(FLOW_BUILD)/3_scan.odb flow/pdn.tcl flow/bumps.tcl $(STAGE_COMMON)
 HASH_global_place = $(FLOW_BUILD)/4_pdn.odb flow/global_place.tcl constraints/func.sdc $(STAGE_COMMON)
@@ -44,7 +50,18 @@ HASH_detail_place = $(FLOW_BUILD)/6_scan_stitch.odb flow/detail_place.tcl flow/p
 # The stages from the tree on read both corners in place of the common libraries.
 STAGE_CORNERS := flow/settings.tcl flow/corners.tcl flow/stage_reports.tcl
 HASH_cts = $(FLOW_BUILD)/7_detail_place.odb flow/cts.tcl flow/path_summary.tcl constraints/func.sdc $(STAGE_CORNERS)
-HASH_global_route = $(FLOW_BUILD)/8_cts.odb flow/global_route.tcl constraints/func.sdc $(STAGE_CORNERS)
+HASH_global_route = $(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/path_summary.tcl constraints/func.sdc \
+  $(STAGE_CORNERS)
+HASH_detail_route = $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl flow/settings.tcl
+HASH_route_spef = $(FLOW_BUILD)/10_detail_route.odb flow/extract.tcl flow/settings.tcl
+HASH_eco = $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef flow/eco.tcl constraints/func.sdc \
+  $(STAGE_CORNERS)
+HASH_final = $(FLOW_BUILD)/11_eco.odb flow/final.tcl $(STAGE_COMMON)
+HASH_final_spef = $(FLOW_BUILD)/final.odb flow/extract.tcl flow/settings.tcl
+HASH_final_reports = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/final_reports.tcl flow/path_summary.tcl \
+  constraints/func.sdc $(STAGE_CORNERS)
+HASH_gds = $(FLOW_BUILD)/final.def flow/gds.sh
+HASH_views = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl constraints/func.sdc $(STAGE_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -60,6 +77,14 @@ $(STAMPS)/scan_stitch.sha: | $(FLOW_BUILD)/5_global_place.odb
 $(STAMPS)/detail_place.sha: | $(FLOW_BUILD)/6_scan_stitch.odb
 $(STAMPS)/cts.sha: | $(FLOW_BUILD)/7_detail_place.odb
 $(STAMPS)/global_route.sha: | $(FLOW_BUILD)/8_cts.odb
+$(STAMPS)/detail_route.sha: | $(FLOW_BUILD)/9_global_route.odb
+$(STAMPS)/route_spef.sha: | $(FLOW_BUILD)/10_detail_route.odb
+$(STAMPS)/eco.sha: | $(FLOW_BUILD)/10_detail_route.spef
+$(STAMPS)/final.sha: | $(FLOW_BUILD)/11_eco.odb
+$(STAMPS)/final_spef.sha: | $(FLOW_BUILD)/final.odb
+$(STAMPS)/final_reports.sha: | $(FLOW_BUILD)/final.spef
+$(STAMPS)/gds.sha: | $(FLOW_BUILD)/final.odb
+$(STAMPS)/views.sha: | $(FLOW_BUILD)/final.spef
 
 # SRAM VIEWS
 $(FLOW_BUILD)/lib/%.lib: flow/sram_lib.tcl
@@ -92,6 +117,26 @@ $(FLOW_BUILD)/8_cts.odb: $(STAMPS)/cts.sha
 	$(call RUN_STAGE,cts)
 $(FLOW_BUILD)/9_global_route.odb: $(STAMPS)/global_route.sha
 	$(call RUN_STAGE,global_route)
+$(FLOW_BUILD)/10_detail_route.odb: $(STAMPS)/detail_route.sha
+	$(call RUN_STAGE,detail_route)
+$(FLOW_BUILD)/10_detail_route.spef: $(STAMPS)/route_spef.sha
+	export EXTRACT_DB=$(FLOW_BUILD)/10_detail_route.odb EXTRACT_SPEF=$@; $(call RUN_STAGE,extract,extract_route)
+$(FLOW_BUILD)/11_eco.odb: $(STAMPS)/eco.sha
+	$(call RUN_STAGE,eco)
+
+# FINAL DATABASE AND HAND-OFF VIEWS
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(STAMPS)/final.sha
+	$(call RUN_STAGE,final)
+$(FLOW_BUILD)/final.spef: $(STAMPS)/final_spef.sha
+	export EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$@; $(call RUN_STAGE,extract,extract_final)
+$(FLOW_BUILD)/reports/12_slack.txt: $(STAMPS)/final_reports.sha
+	$(call RUN_STAGE,final_reports)
+$(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
+	bash flow/gds.sh $(FLOW_BUILD) 2>&1 | tee $(FLOW_BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
+# Each corner's timing view is written in a session of its own, with only that corner's libraries loaded.
+$(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_slow.lib $(FLOW_BUILD)/final_fast.lib &: $(STAMPS)/views.sha
+	export VIEW_CORNER=slow; $(call RUN_STAGE,views,views_slow)
+	export VIEW_CORNER=fast; $(call RUN_STAGE,views,views_fast)
 
 # CHECKS
 flow-checks: $(FLOW_BUILD)/6_scan_stitch.odb
@@ -108,8 +153,30 @@ check-floorplan-fails: $(FLOW_BUILD)/6_scan_stitch.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/logs/check_floorplan_broken.log 2>&1
 	cat $(FLOW_BUILD)/logs/check_floorplan_broken.log
-	for fault in utilization channel orientation pin_side pin_order chains; do \
+	for fault in utilization channel orientation pin_side pin_order chains vt_mix; do \
 	  grep -q "FAIL $$fault" $(FLOW_BUILD)/logs/check_floorplan_broken.log || { echo "missed $$fault"; exit 1; }; done
+
+# The routed design against the same targets, with the final Vt mix and wires.
+check-final: $(FLOW_BUILD)/final.odb
+	CHECK_DB=$(FLOW_BUILD)/final.odb SCAN_DB=$(FLOW_BUILD)/3_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Drop at the clock cells, from the sign-off's voltage files. The broken copy has 20 mV more at one tree buffer.
+IR_DIR ?= build/signoff/rosalind_ilp/ir
+clock-ir: $(FLOW_BUILD)/final.odb
+	CHECK_DB=$(FLOW_BUILD)/final.odb IR_DIR=$(IR_DIR) $(OPENROAD) scripts/clock_ir.tcl
+
+clock-ir-fails: $(FLOW_BUILD)/final.odb
+	python3 tests/cases/raise_clock_drop.py $(IR_DIR) $(FLOW_BUILD)/cases/ir
+	! CHECK_DB=$(FLOW_BUILD)/final.odb IR_DIR=$(FLOW_BUILD)/cases/ir $(OPENROAD) scripts/clock_ir.tcl \
+	  > $(FLOW_BUILD)/logs/clock_ir_broken.log 2>&1
+	cat $(FLOW_BUILD)/logs/clock_ir_broken.log
+	grep -q "FAIL clock_ir: VDD drops" $(FLOW_BUILD)/logs/clock_ir_broken.log
+
+# Drop maps of both rails from the sign-off's voltage files, on a scale up to the 16.8 mV limit.
+.PHONY: ir-maps picture-place picture-routed
+ir-maps:
+	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv 0.70 16.8 runs/ir_VDD.png
+	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 0.0 16.8 runs/ir_VSS.png
 
 # IR
 # The first run on the placed grid at the power-virus density, which sized M8 and M9.
@@ -124,3 +191,7 @@ clean-flow:
 picture-place: $(FLOW_BUILD)/7_detail_place.odb
 	mkdir -p runs
 	PICTURE_DB=$< PICTURE_OUT=runs/placed.png PICTURE_ROUTING=false QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+picture-routed: $(FLOW_BUILD)/final.odb
+	mkdir -p runs
+	PICTURE_DB=$< PICTURE_OUT=runs/routed.png PICTURE_ROUTING=true QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl

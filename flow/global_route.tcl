@@ -7,12 +7,36 @@ set_dont_use $dont_use_cells
 source flow/stage_reports.tcl
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
+set block [ord::get_db_block]
 
 # GLOBAL ROUTE
-# M8 and M9 carry only the power grid. Overflow is allowed here, so that its map and the timing can be read.
+# M8 and M9 carry only the power grid. The router stops on overflow, and its congestion report is kept.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -congestion_report_file $reports/9_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/9_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+write_corner_slack $reports/9_slack_before_repair.txt
+
+# TIMING REPAIR
+# Each repair moves cells, so the nets they touch are routed again before the next one reads the parasitics.
+# Hold keeps the tree stage's 5 ps past the uncertainty.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+puts "GRT [expr {[llength [$block getInsts]] - $before}] cells added by setup and hold repair"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_congestion_timing.rpt
+check_placement -verbose
+
+global_connect
 
 # REPORTS
 estimate_parasitics -global_routing
@@ -24,6 +48,7 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -
   -fields {fanout capacitance slew} -digits 1 > $reports/9_setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -digits 1 > $reports/9_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_electrical.txt
 source flow/path_summary.tcl
 write_path_summary $reports/9_worst_paths.txt 200
 write_area $reports/9_area.txt

@@ -9,6 +9,6 @@ gui::set_display_controls "Nets/Signal" visible $::env(PICTURE_ROUTING)
 gui::set_display_controls "Nets/Clock" visible $::env(PICTURE_ROUTING)
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible [expr {!$::env(PICTURE_ROUTING)}]
 gui::set_heatmap Placement ShowLegend 1
 save_image -resolution 0.4 $::env(PICTURE_OUT)

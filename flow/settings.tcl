@@ -2,8 +2,8 @@
 set utilization 0.53
 set utilization_tolerance 0.01            ;# absolute, after snapping the outline to rows
 set core_margin 2.16                      ;# die edge to core, 8 rows
-# Empty while the outline follows the netlist. At RTL freeze the derived core height, in whole rows, is fixed here.
-set frozen_core_height {}
+# Fixed at RTL freeze to the height that the netlist of that day derived (567 rows). The width follows at 2:1.
+set frozen_core_height 153.090
 set channel_min 10.0
 set macro_halo 2.0
 set mouth_depth 5.0                       ;# soft blockage below each channel
@@ -51,8 +51,18 @@ set m8_strap {1.6 6.25 1.0 1.525}
 set m9_strap {1.6 6.25 1.0 1.525}
 set sram_m5_strap {0.12 2.16 0.5 0.072}
 set bump_pitch 50.0
+set clock_ir_share_max 0.016                ;# drop at clock buffers and gates, of the supply, at the analysed load
 set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.60
+set slvt_share_max 0.25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# FILL
+# Fillers go in after routing and carry only the rails. Decaps are left out, because their M1 shapes would break
+# spacing to the routed wires. Each gap takes fillers of its neighbours' Vt, since the implant layers must match.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach name {FILLERxp5 FILLER} { lappend fill_cells ${name}_ASAP7_75t_$vt }
+}

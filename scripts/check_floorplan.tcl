@@ -216,6 +216,29 @@ proc clock_port {net} {
   }
   return [[lindex [$net getBTerms] 0] getName]
 }
+# The next scan flop or scan_out after a link's net. Hold repair may have put buffers between, so the search goes
+# through buffers, a few deep, and takes the first scan input or the scan_out net that it meets.
+proc next_link {net out_net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set following {}
+    foreach current $front {
+      if {$current eq $out_net} { return out }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} { return $inst }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend following $output }
+        }
+      }
+    }
+    set front $following
+  }
+  return ""
+}
+
 set stitched {}
 set chains 0
 for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
@@ -225,22 +248,15 @@ for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
   set length 0
   set ok 1
   while {$net ne "NULL" && $net ne $out_net} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        set next [$iterm getInst]
-        break
-      }
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] eq "scan_out_buffer_$chain"} {
-        set next [$iterm getInst]
-      }
-    }
+    set next [next_link $net $out_net]
     if {$next eq ""} {
       fail chains "chain $chain breaks after $length flops"
       set ok 0
       break
     }
-    if {[string match SDF* [[$next getMaster] getName]]} {
+    if {$next eq "out"} {
+      set net $out_net
+    } elseif {[string match SDF* [[$next getMaster] getName]]} {
       if {[lsearch -exact $stitched $next] >= 0} {
         fail chains "chain $chain loops at [$next getName]"
         set ok 0
@@ -252,8 +268,6 @@ for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
       }
       incr length
       set net [[$next findITerm QN] getNet]
-    } else {
-      set net [[$next findITerm Y] getNet]
     }
   }
   if {$ok && $net eq $out_net && $length} {
@@ -265,6 +279,25 @@ for {set chain 0} {$chain < $core_chains + 1} {incr chain} {
 }
 if {[llength $stitched] != [llength $flops]} {
   fail chains "[expr {[llength $flops] - [llength $stitched]}] scan flops are on no chain"
+}
+
+# VT MIX
+# The specification allows SLVT on at most a quarter of the cells. Taps, fillers and decaps do not count.
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    fail vt_mix "[$inst getName] is a [$master getName], of no known Vt"
+    continue
+  }
+  dict incr counts $vt
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+set share [expr {$total ? double([dict get $counts SL]) / $total : 1.0}]
+puts [format "SLVT %d of %d cells, %.1f%%" [dict get $counts SL] $total [expr {100 * $share}]]
+if {$share > $slvt_share_max} {
+  fail vt_mix [format "SLVT on %.1f%% of the cells, above %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
 }
 
 if {$failures} {

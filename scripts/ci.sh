@@ -2,23 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-names=""
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed"
-  else
-    failed=$((failed + 1))
-    names="$names $name"
-    echo "=== $name: FAILED"
-  fi
-}
+source scripts/steps.sh
 
 # The cases must be what the model makes of them today.
 cases_current() {
@@ -44,6 +28,4 @@ step function signoff_partial build/ci/function.log --only lock,design,bench,cov
 step flow make ci-flow NUM_CORES=8
 step early signoff_partial build/ci/early.log --early build/flow/6_scan_stitch.odb -j 8 --out build/signoff/early
 
-echo "failed steps:${names:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -48,6 +48,17 @@ foreach line [split [read $handle] \n] {
 close $handle
 [[$block findInst $cut] findITerm SI] disconnect
 
+# VT MIX
+# Every third LVT or RVT cell becomes its SLVT twin, which takes SLVT past a quarter of the cells.
+set db [ord::get_db]
+set index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(\w+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem vt] && [incr index] % 3 == 0} {
+    set twin [$db findMaster ${stem}SL]
+    if {$twin ne "NULL"} { $inst swapMaster $twin }
+  }
+}
+
 write_db $flow_build/cases/broken_floorplan.odb
 
 # UTILIZATION
