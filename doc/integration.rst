@@ -6,7 +6,7 @@ Integration notes
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle with its long edge to the south. The outline follows the synthesized netlist at 53% utilization until RTL freeze, when its height is fixed in ``flow/settings.tcl``. The first placement (runs/, first placement record) gave a die of 313.2 x 156.6 um.
+The block is a 2:1 rectangle with its long edge to the south. The outline was derived from the synthesized netlist at 53% utilization and fixed at RTL freeze. The die is 314.82 x 157.41 um, with the core 2.16 um inside it on every side (310.50 x 153.09 um, 567 rows). The frozen netlist fills 52.9% of the core with its cells and macros at the floorplan.
 
 Every bus pin is on the south edge, in the order of ``flow/pin_order.txt``, which is the pin order handed to the neighbours: from west to east the base motion, motion request and response, base samples, ``core_clk`` and ``core_rst_n``, then the predicted samples, each bus with bit 0 to the west. South pins are on M5. The ring, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the west edge, centred, on M4.
 
@@ -59,4 +59,26 @@ The ring node answers to address 0x15. Its register map is in the interface note
 Hand-off views
 --------------
 
-The Makefile builds the placed database today. The routed GDS, LEF, Liberty, netlist, SPEF and SDC views come with the first full pass through routing, which has not been run yet.
+``make handoff`` builds the design to GDS and collects the views in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - rosalind_ilp.gds
+     - layout, with the fakeram and fakeregfile cells empty as the kit ships them
+   * - rosalind_ilp.lef
+     - abstract, pins and obstructions on M1 to M9
+   * - rosalind_ilp_slow.lib, rosalind_ilp_fast.lib
+     - timing views at SS and FF, each written with only its own corner loaded, without source latency or input drivers
+   * - rosalind_ilp.v
+     - netlist without fillers and taps
+   * - rosalind_ilp.spef
+     - parasitics extracted from the final layout
+   * - func.sdc, shift.sdc
+     - constraints of the functional and shift modes
+   * - pin_order.txt
+     - the south and west pin order
+
+The timing views rest on the fakeram Liberty, which has a typical view only, and are estimates where an SRAM is on the path.

@@ -3,3 +3,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002-grid-ir,detailed placement and static IR,7.0,0,12.2,0.64% of tiles (placer estimate),not routed,12960,IR VDD 6.60 mV VSS 6.08 mV; clock gates 5.49 mV; M8 and M9 1.6 um every 6.25 um
 003-timing-fixes,detailed placement,55.8,0,12.2,placer estimate only,not routed,13024,SS; ideal clocks; LANES 16; lane step copies and registered motion writes
 005-clock-tree,global route,-72.0,-30096,-5.1,0,not routed,14332,SS setup and FF hold with global-route parasitics; after the tree +3.6 setup and +0.6 hold; 9823 hold buffers; LANES 16
+006-select-copies,global route,1.9,0,4.4,0,not routed,14423,SS setup and FF hold with global-route parasitics after repair; before repair -53.3 setup and -4.2 hold; a pass-select copy for each array row
+007-detail-route,detailed route (stopped),,,,,30695 after the first iteration,14423,first full attempt stopped for memory at 70% of the second iteration with 16432 left; 37 GB at 8 threads

@@ -4,27 +4,34 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 ![Placed rosalind_ilp: SRAMs along the north edge, placement density below](runs/placed.png)
 
-The design is **not signed off**. The RTL, bench and placed database of the trial netlist are in place, and the clock tree and global route have run once: setup at SS is met after the tree (+3.6 ps) and misses by 72 ps at global route, on the deblocking filter's pass-select fan-out. Detailed routing, GDS and the full sign-off run come next.
+The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through global route with timing met at both corners (+1.9 ps setup at SS, +4.4 ps hold at FF, no overflow), and its detailed routing, ECO, GDS and hand-off stages are written. Detailed routing has not yet completed on this netlist, so there is no routed GDS and the full sign-off run has not been made.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | worst setup slack +55.8 ps after placement, ideal clocks, 5% OCV, scan flops and clock gates in | runs/003-timing-fixes.rst |
-| hold | 8 ps uncertainty, at FF | +0.6 ps after the tree and repair; -5.1 ps at 31 endpoints with global-route parasitics | runs/005-clock-tree.rst |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | worst setup slack +1.9 ps at global route, propagated clocks, 5% OCV, after repair | runs/006-select-copies.rst |
+| hold | 8 ps uncertainty, at FF | +4.4 ps at global route | runs/006-select-copies.rst |
 | sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | bench run sustained |
 | macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
 | motion response | exactly 5 cycles | 5 cycles, checked on every response | bench runs motion, power_virus |
-| cells as placed | about 48,000 | 82,706 (LANES 16) | runs/003-timing-fixes.rst |
-| standard-cell area | about 8,000 um2 | 13,024 um2 | runs/003-timing-fixes.rst |
-| outline | 2:1 at 53% utilization | 313.2 x 156.6 um die, 52.99% at the floorplan | runs/001-first-placement.rst |
-| SLVT share | at most 25% of cells | 10.2% | runs/003-timing-fixes.rst |
+| cells as placed | about 48,000 | 96,134 at global route, 83,145 synthesized | runs/006-select-copies.rst |
+| standard-cell area | about 8,000 um2 | 14,423 um2 at global route | runs/006-select-copies.rst |
+| outline | 2:1 at 53% utilization | 314.82 x 157.41 um die, 52.87% at the floorplan | runs/006-select-copies.rst |
+| SLVT share | at most 25% of cells | 11.2% | runs/006-select-copies.rst |
 | static IR per rail, power virus | 2.4% (16.8 mV) at the unscaled load | VDD 6.60 mV, VSS 6.08 mV (estimate: flat 1.5 W/mm2, placed grid) | runs/002-grid-ir.rst |
 | static IR at clock cells | 1.6% (11.2 mV) | 5.49 mV at the clock gates (estimate, no tree yet) | runs/002-grid-ir.rst |
 | coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (default draw) | signoff mutants |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (default draw), 29 of 30 and 19 of 20 (seed 2) | signoff mutants |
+| gate-level bench | passes on both netlists | passes, synthesized and global-route netlists, 18 of 18 | signoff gatesim |
+| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,191 flops, global-route netlist | runs/008-netlist-checks.rst |
+| four-state reset | no control output unknown after reset | 15 of 15 control bits known, global-route netlist | runs/008-netlist-checks.rst |
 
-Every figure comes from the RTL and scripts of commit 6740fae, in the run named beside it. Figures that involve an SRAM's timing rest on the kit's typical-only fakeram Liberty and are estimates. A clean clone ran `make ci` in 26 minutes with every step passing.
+The figures come from the RTL of commit 9cf11a4 and the scripts of commit ef69dfe, except the IR figures (run 002, an earlier netlist of the same outline rule). Figures that involve an SRAM's timing rest on the kit's typical-only fakeram Liberty and are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core height of 567 rows (`frozen_core_height` in `flow/settings.tcl`). The die is 314.82 x 157.41 um and the core 310.50 x 153.09 um, which the frozen netlist fills to 52.87% with its cells and the 11 SRAMs at the floorplan. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Deviations from the plan
 
@@ -33,10 +40,11 @@ Every figure comes from the RTL and scripts of commit 6740fae, in the run named 
 
 ## Open
 
-- Setup at global route (-72.0 ps at SS, all on `u_dbf.u_filter.phase_h` into the working array) and hold at FF (-5.1 ps), then detailed routing, GDS, hand-off views and the full sign-off run.
-- Scan shift simulation through every chain, the four-state reset check, and IR at the clock tree's buffers.
-- Surviving mutants. In the default draw one survives: the inverted load condition of the motion write buffer's done registers (`rtl/ilp_mot_write.sv`, line 148). A SymbiYosys proof with every input of the module free showed that it never changes `done_valid`, nor the done fields while `done_valid` is set, and nothing else reads them; the sign-off's own prover did not settle it in its time. The draw with `--seed 2` leaves three that have no test yet: the acknowledge condition in `ilp_ring_receive` (it appears to delay the status copy by one ring cycle), a bit of the row-buffer store count in `ilp_dbf_filter` (the write-back would take four cycles instead of two), and the slot-taken term of `next_ready` in `ilp_dbf`.
-- The limits file plans 96,000 cells for the size check, twice the 48,000 of the requirements. The synthesized netlist has 83,824 cells, which passes that bar and would fail one set from 48,000.
+- Detailed routing, the ECO, the GDS and the hand-off views of the frozen netlist (runs/007-detail-route.rst), then the full `make signoff` run. Until that run, only these sign-off checks have been run on the global-route database: gatesim, equiv, structure and crossings pass, placement, macros, grid and size pass, and rtl fails (listed in `signoff/pending`). Timing, electrical rules, routing, antenna, power, IR, DRC and LVS have not been judged, and the clock IR check and the drop maps wait for the sign-off's voltage files.
+- The rtl check. The register proof against the RTL fails, although the bench passes on both netlists and the synthesized and global-route netlists are proved equal. Most of the RTL registers without a partner are bits of arrays that synthesis widened into memories of two words and renamed. Mapping the memories to flops ahead of coarse synthesis gave matching names for all but 162 registers, at 6,300 more cells, and still left 10,950 next states differing, so the cause is not found yet.
+- Port registers' clock arrival. A query at global route of the clock arrival at 235 registers on port paths found 85 of them 30 to 50 ps after the registers' mean at SS and two 130 ps ahead of it, where the clocks check allows 5% of the period or 30 ps on ASAP7. The sign-off's clocks check has not judged it yet.
+- Surviving mutants, each with its reason. Default draw: the load condition of the motion write buffer's done registers (`rtl/ilp_mot_write.sv`), shown equivalent by a SymbiYosys proof with every input of the module free. Seed 2: a bit of the row-buffer store count in `ilp_dbf_filter`, shown equivalent by ABC's `dprove` on a miter of the module; and the acknowledge condition in `ilp_ring_receive`, which captures the status copy one ring cycle later. The specification does not fix the phase of the 256-cycle status transfer, so no test from the specification can see that cycle. The slot-taken term of `next_ready` is caught by the stall run.
+- The limits file plans 96,000 cells for the size check, twice the 48,000 of the requirements. The synthesized netlist has 83,145 cells, which passes that bar and would fail one set from 48,000.
 
 ## Layout of the repository
 
@@ -44,12 +52,12 @@ Every figure comes from the RTL and scripts of commit 6740fae, in the run named 
 |---|---|
 | doc/ | specification, interface, integration notes, design review table |
 | rtl/ | RTL, one module per file; `rtl/models/` holds the SRAM models for simulation |
-| tb/ | self-checking testbench, eight runs |
+| tb/ | self-checking testbench, nine runs |
 | model/ | Python reference model and the generator of the bench's cases |
-| tests/cases/ | generated bench cases and the broken floorplan for the floorplan check |
+| tests/cases/ | generated bench cases, and the broken inputs that the own checks must fail on |
 | constraints/ | SDC for the functional and shift modes |
-| flow/ | synthesis settings and the project's own Tcl stages, pin order |
-| scripts/ | floorplan check, CI steps |
+| flow/ | synthesis settings, the project's own stages from floorplan to GDS and hand-off views, pin order |
+| scripts/ | CI and sign-off steps, floorplan and clock IR checks, gate-level scan and reset simulation (`scripts/netlist/`), drop maps |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | table of runs, records, layout picture |
 
@@ -59,8 +67,9 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 ## Commands
 
-- `make ci` is the test command: model self-test, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and the floorplan check, and `signoff run --early` on the placed database.
-- `make place` runs synthesis through detailed placement into `build/flow/`.
-- `make cts` and `make global-route` build the clock tree with timing and hold repair at both corners, then route globally.
-- `make ir` solves static IR on the placed grid, `make picture-place` draws `runs/placed.png`.
+- `make ci` is the test command: model self-test, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its broken case, and `signoff run --early` on the placed database.
+- `make place`, `make cts`, `make global-route` and `make route` run the flow into `build/flow/` up to detailed placement, the clock tree, global route with repair, and detailed route. `make eco` extracts the routed database and repairs what it misses, `make final` writes the final database, DEF, netlist and reports, and `make gds` streams the GDS.
+- `make handoff` collects the GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and pin order in `build/handoff/`.
+- `make signoff` builds all of that and runs `signoff run signoff/rosalind_ilp.toml` and the project's own checks: the floorplan check on the final database (utilization, outline, macros, pins, layers, chains, SLVT share), drop at every clock buffer and gate from the sign-off's voltage files (`make clock-ir`), a gate-level scan shift through every chain (`make scan-shift`) and a four-state reset check in Icarus (`make reset-check`). Each own check has a `-fails` target that runs it on a broken input and passes only when the check fails. The detailed router needs about 37 GB at 8 threads.
+- `make ir-maps` draws both rails' drop maps from the sign-off's voltage files, `make picture-place` and `make picture-routed` draw the layout.
 - `make cases` regenerates `tests/cases/` from the model.
