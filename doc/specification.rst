@@ -116,3 +116,27 @@ Clock gating and scan
 ---------------------
 
 Registers with an enable are clock gated by integrated clock gates inserted in synthesis, and each gate's test enable is driven from ``scan_en`` so that every gate is open in the shift mode. Scan flops replace every flop after synthesis, with 15 chains on ``core_clk`` (``scan_in`` and ``scan_out`` bits 0 to 14) and one chain on ``ring_clk`` (bit 15).
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle with its core 2.16 um (eight rows) inside the die on every side. The core is sized for 53% utilization by the synthesized cells, counted with their scan flops, and the SRAMs. For the frozen netlist that is 12,901 um2 of cells and 12,230 um2 of SRAM, so the core needs 47,417 um2. In whole rows of 0.27 um this gives a core of 310.50 x 153.09 um (567 rows) and a die of 314.82 x 157.41 um, at 52.9%.
+
+The eleven SRAMs stand in one row along the north edge of the core, flush with it:
+
+* four 256x128 motion memories at the west end, then three 256x128 row-buffer memories and the 64x256 macroblock buffer, then the three 128x64 transpose memories at the east end
+* in pairs back to back, the west one of each pair in R0 with its pins to the west and the east one mirrored with its pins to the east
+* a channel of at least 10 um in front of every pin edge, with the width left over shared equally between the channels, a 2 um halo round each SRAM and a 5 um soft blockage at each channel's mouth.
+
+The 256x128 memories are 84 um tall, so the logic fills the southern half of the core and the channels, close to the bus pins on the south edge. Every bus pin is on the south edge on M5, in the order of ``flow/pin_order.txt``. The ring, its clock and reset and the scan ports are on the west edge on M4, 0.96 um apart and centred. Signals route on M2 to M7 and reach M1 for pin access. M8 and M9 carry only the grid.
+
+The grid has M1 rails, VDD and VSS straps in pairs on M5 (0.12 um every 5.4 um, and every 2.16 um over the SRAMs), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), and M8 and M9 (1.6 um every 6.25 um). It is fed from 16 um bumps at a 50 um pitch, each rail's bumps in a checkerboard.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge and ``ring_clk`` on the west edge, and each has its own tree of BUFx4, BUFx8 and BUFx12 in SLVT, built with M5 wire estimates. The tree builder balances the clock gates' subtrees against the ungated registers with delay buffers. The SRAMs' clock pins are kept off the tree while it is built. Each then gets its own BUFx4 beside the pin, fed from a tree net whose driver switches 60 to 140 ps ahead of the registers' mean arrival at the fast corner, because every SRAM input needs about 50 ps of hold.
+
+The constraints are read again once the tree is built, so the port budgets count from the registers' mean clock arrival at each corner. Hold is repaired at the fast corner with 5 ps beyond the 8 ps uncertainty.
+
+Scan flops are stitched after global placement. The core flops are cut by height into 15 bands of equal count, and each chain runs east along the lower half of its band and back west along the upper half, so both its ends lie near the scan pins. The ring's 204 flops form chain 15. No chain ends on a synchronizer's first stage.
