@@ -4,4 +4,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003-timing-fixes,detailed placement,55.8,0,12.2,placer estimate only,not routed,13024,SS; ideal clocks; LANES 16; lane step copies and registered motion writes
 005-clock-tree,global route,-72.0,-30096,-5.1,0,not routed,14332,SS setup and FF hold with global-route parasitics; after the tree +3.6 setup and +0.6 hold; 9823 hold buffers; LANES 16
 006-select-copies,global route,1.9,0,4.4,0,not routed,14423,SS setup and FF hold with global-route parasitics after repair; before repair -53.3 setup and -4.2 hold; a pass-select copy for each array row
-007-detail-route,detailed route (stopped),,,,,30695 after the first iteration,14423,first full attempt stopped for memory at 70% of the second iteration with 16432 left; 37 GB at 8 threads
+007-detail-route-first,detailed route (stopped),,,,,30695 after the first iteration,14423,first full attempt stopped for memory at 70% of the second iteration with 16432 left; 37 GB at 8 threads
+007-detail-route,detailed route,,,,0,0 (router),14423,second run alone: 7 iterations in 2 h 5 min at 37.9 GB; 738461 um of wire on M2 to M7; timing follows extraction
+007-extracted,detailed route with extracted parasitics,-20.7,-57,-12.5,0,0 (router),14423,before the ECO; 183 pins over the 320 ps slew limit; worst setup in upsampler lane 11 and worst hold at the motion SRAM write data

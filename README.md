@@ -2,16 +2,18 @@
 
 Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.264 Scalable Baseline video. It takes the base layer's intra macroblocks and motion, deblocks and upsamples the intra samples by two in each direction, and answers the enhancement motion compensator's requests for doubled base motion. One block serves sixteen 2160p60 streams with a 1080p base. It is one flat level, `rosalind_ilp`, on ASAP7 at 1.1 GHz with 11 SRAM macros.
 
-![Placed rosalind_ilp: SRAMs along the north edge, placement density below](runs/placed.png)
+![Routed rosalind_ilp: SRAMs along the north edge, bus pins on the south edge, ring and scan pins on the west edge](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through global route with timing met at both corners (+1.9 ps setup at SS, +4.4 ps hold at FF, no overflow), and its detailed routing, ECO, GDS and hand-off stages are written. Detailed routing has not yet completed on this netlist, so there is no routed GDS and the full sign-off run has not been made.
+The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through detailed routing: global route met timing at both corners (+1.9 ps setup at SS, +4.4 ps hold at FF, no overflow), and detailed routing finished with no router violation. With extracted parasitics the routed database misses setup by 20.7 ps and hold by 12.5 ps and has 183 slew violations, which the ECO stage is written to repair. The ECO, the GDS, the hand-off views and the full sign-off run have not been made yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | worst setup slack +1.9 ps at global route, propagated clocks, 5% OCV, after repair | runs/006-select-copies.rst |
-| hold | 8 ps uncertainty, at FF | +4.4 ps at global route | runs/006-select-copies.rst |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +1.9 ps at global route after repair; -20.7 ps (TNS -57 ps) routed and extracted, before the ECO; propagated clocks, 5% OCV | runs/006-select-copies.rst, runs/007-detail-route.rst |
+| hold | 8 ps uncertainty, at FF | +4.4 ps at global route; -12.5 ps routed and extracted, at the motion SRAM's write data | runs/006-select-copies.rst, runs/007-detail-route.rst |
+| slew | 320 ps (Liberty) | 183 pins over, worst 423 ps, routed and extracted | runs/007-detail-route.rst |
+| routing | no router violation, signals on M1 to M7 | 0 violations, 738,461 um of wire on M2 to M7, none on M8 and M9 | runs/007-detail-route.rst |
 | sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | bench run sustained |
 | macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
 | motion response | exactly 5 cycles | 5 cycles, checked on every response | bench runs motion, power_virus |
@@ -40,7 +42,7 @@ The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core heig
 
 ## Open
 
-- Detailed routing, the ECO, the GDS and the hand-off views of the frozen netlist (runs/007-detail-route.rst), then the full `make signoff` run. Until that run, only these sign-off checks have been run on the global-route database: gatesim, equiv, structure and crossings pass, placement, macros, grid and size pass, and rtl fails (listed in `signoff/pending`). Timing, electrical rules, routing, antenna, power, IR, DRC and LVS have not been judged, and the clock IR check and the drop maps wait for the sign-off's voltage files.
+- The ECO on the routed database (setup -20.7 ps, hold -12.5 ps and 183 slew violations with extracted parasitics), the GDS and the hand-off views, then the full `make signoff` run. The detailed router needs 38 GB and two hours on 8 threads, so nothing else may run beside it. Until that run, only these sign-off checks have been run on the global-route database: gatesim, equiv, structure and crossings pass, placement, macros, grid and size pass, and rtl fails (listed in `signoff/pending`). Timing, electrical rules, routing, antenna, power, IR, DRC and LVS have not been judged, and the clock IR check and the drop maps wait for the sign-off's voltage files.
 - The rtl check. The register proof against the RTL fails, although the bench passes on both netlists and the synthesized and global-route netlists are proved equal. Most of the RTL registers without a partner are bits of arrays that synthesis widened into memories of two words and renamed. Mapping the memories to flops ahead of coarse synthesis gave matching names for all but 162 registers, at 6,300 more cells, and still left 10,950 next states differing, so the cause is not found yet.
 - Port registers' clock arrival. A query at global route of the clock arrival at 235 registers on port paths found 85 of them 30 to 50 ps after the registers' mean at SS and two 130 ps ahead of it, where the clocks check allows 5% of the period or 30 ps on ASAP7. The sign-off's clocks check has not judged it yet.
 - Surviving mutants, each with its reason. Default draw: the load condition of the motion write buffer's done registers (`rtl/ilp_mot_write.sv`), shown equivalent by a SymbiYosys proof with every input of the module free. Seed 2: a bit of the row-buffer store count in `ilp_dbf_filter`, shown equivalent by ABC's `dprove` on a miter of the module; and the acknowledge condition in `ilp_ring_receive`, which captures the status copy one ring cycle later. The specification does not fix the phase of the 256-cycle status transfer, so no test from the specification can see that cycle. The slot-taken term of `next_ready` is caught by the stall run.
@@ -59,7 +61,7 @@ The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core heig
 | flow/ | synthesis settings, the project's own stages from floorplan to GDS and hand-off views, pin order |
 | scripts/ | CI and sign-off steps, floorplan and clock IR checks, gate-level scan and reset simulation (`scripts/netlist/`), drop maps |
 | signoff/ | sign-off configuration and the locked limits |
-| runs/ | table of runs, records, layout picture |
+| runs/ | table of runs, records, layout pictures |
 
 ## Tools
 
