@@ -21,65 +21,71 @@ set missed [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0
   || [file size $reports/11_electrical_before_eco.txt] > 0}]
 puts "ECO repair needed: [expr {$missed ? "yes" : "no"}]"
 
-# Every signal net's pins, with their cells' masters and places. A net whose entry changes is routed again.
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set entry {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient]]
+# Every Vt of an ASAP7 cell has the same outline and pins, so a swap leaves every routed wire valid. The ECO
+# therefore repairs by swaps alone. Inserting and legalizing cells here made the router work over the whole die
+# again and stop on pins that lost their access points.
+
+# The instances on the data part of the failing paths of one side, collected before any swap, since a swap
+# invalidates the paths. A path's pins run back from the endpoint through the startpoint into the clock tree, which
+# must stay as it is.
+proc failing_instances {corner side count} {
+  set instances [dict create]
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count $count \
+      -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      dict set instances [get_full_name $inst] $inst
+      if {[get_full_name $pin] eq $start} break
     }
-    dict set pins [$net getName] [lsort $entry]
   }
-  return $pins
+  return [dict values $instances]
+}
+
+proc swap_vt {inst vt} {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem old]} { return 0 }
+  if {$old eq $vt || [get_lib_cells -quiet */$stem$vt] eq ""} { return 0 }
+  replace_cell $inst $stem$vt
+  return 1
 }
 
 if {$missed} {
-  # REPAIR
-  # The last slew, setup and hold misses at extracted parasitics are repaired in place. New and resized cells are
-  # legalized around the others, which stay where they were routed.
-  remove_fillers
-  set pins_before [net_pins]
-  set masters_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  # SETUP
+  # Cells on failing paths at SS go to SLVT.
+  set swapped_setup 0
+  for {set pass 0} {$pass < 4 && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {incr pass} {
+    foreach inst [failing_instances slow max 200] {
+      incr swapped_setup [swap_vt $inst SL]
+    }
   }
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+  puts "ECO $swapped_setup cells to SLVT for setup"
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  # HOLD
+  # Cells on failing paths at FF go to RVT where the setup slack through them at SS stays above the margin. A swap
+  # that leaves SS failing is taken back.
+  set swapped_hold 0
+  set setup_margin 20e-12
+  for {set pass 0} {$pass < 4 && [sta::worst_slack_scene [sta::find_scene fast] min] < 0} {incr pass} {
+    foreach inst [failing_instances fast min 500] {
+      set master [get_property $inst ref_name]
+      if {![regexp {_ASAP7_75t_(L|SL)$} $master]} continue
+      set slack 1.0
+      foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set pin_slack [get_property $pin slack_max]
+        if {![string is double -strict $pin_slack]} continue
+        set slack [expr {min($slack, [sta::time_ui_sta $pin_slack])}]
+      }
+      if {$slack < $setup_margin || ![swap_vt $inst R]} continue
+      if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+        replace_cell $inst $master
+        continue
+      }
+      incr swapped_hold
+    }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "ECO [expr {[llength [$block getInsts]] - [dict size $masters_before]}] cells added"
-
-  set changed 0
-  set pins_after [net_pins]
-  dict for {name entry} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entry} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr changed
-  }
-  puts "ECO $changed nets changed"
-  global_route -end_incremental -congestion_report_file $reports/11_congestion.rpt
-
-  # ROUTE
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  detailed_route -output_drc $reports/11_route_drc.rpt -verbose 1
+  puts "ECO $swapped_hold cells to RVT for hold"
+  write_corner_slack $reports/11_slack_after_swaps.txt
 }
 
 # FILL

@@ -13,7 +13,7 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
-foreach master $sram_masters {
+foreach master {fakeram_256x128 fakeram7_64x256 fakeregfile_128x64} {
   read_liberty $::env(SRAM_LIB_DIR)/$master.lib
 }
 
