@@ -153,7 +153,7 @@ check-floorplan-fails: $(FLOW_BUILD)/6_scan_stitch.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_BUILD)/logs/check_floorplan_broken.log 2>&1
 	cat $(FLOW_BUILD)/logs/check_floorplan_broken.log
-	for fault in utilization channel orientation pin_side pin_order chains vt_mix; do \
+	for fault in utilization channel orientation pin_side pin_order chains layers vt_mix; do \
 	  grep -q "FAIL $$fault" $(FLOW_BUILD)/logs/check_floorplan_broken.log || { echo "missed $$fault"; exit 1; }; done
 
 # The routed design against the same targets, with the final Vt mix and wires.

@@ -173,14 +173,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set tech_layers [[ord::get_db_tech] getLayers]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail layers "net [$net getName] has wire on [[$shape getTechLayer] getName]"
+  foreach length [drt::route_layer_lengths $wire] layer $tech_layers {
+    if {$length > 0 && [$layer getRoutingLevel] > $top_level} {
+      fail layers "net [$net getName] has wire on [$layer getName]"
       break
     }
   }
@@ -188,14 +188,28 @@ foreach net [$block getNets] {
 
 # SCAN CHAINS
 # Each chain runs from scan_in through SI and QN to scan_out. Chain 15 is clocked by ring_clk and the others by
-# core_clk. Every scan flop and clock gate has its test enable on scan_en.
-set scan_enable [[$block findBTerm scan_en] getNet]
+# core_clk. Every scan flop and clock gate has its test enable on scan_en, directly or through the buffers that
+# the flow puts on its tree.
+set scan_enable [dict create]
+set front [list [[$block findBTerm scan_en] getNet]]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  if {[dict exists $scan_enable $net]} continue
+  dict set scan_enable $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend front [[$inst findITerm Y] getNet]
+    }
+  }
+}
 set flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match SDF* $name]} { lappend flops $inst }
   if {[string match SDF* $name] || [string match ICG* $name]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {![dict exists $scan_enable [[$inst findITerm SE] getNet]]} {
       fail chains "[$inst getName] has its SE off scan_en"
     }
   }
@@ -217,10 +231,10 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 # The next scan flop or scan_out after a link's net. Hold repair may have put buffers between, so the search goes
-# through buffers, a few deep, and takes the first scan input or the scan_out net that it meets.
+# through buffers and takes the first scan input or the scan_out net that it meets.
 proc next_link {net out_net} {
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
     set following {}
     foreach current $front {
       if {$current eq $out_net} { return out }

@@ -48,6 +48,16 @@ foreach line [split [read $handle] \n] {
 close $handle
 [[$block findInst $cut] findITerm SI] disconnect
 
+# ROUTING LAYERS
+# scan_en gets a 15 um wire on M8, which carries power only.
+set wire [odb::dbWire_create [$block findNet scan_en]]
+set encoder [odb::dbWireEncoder]
+$encoder begin $wire
+$encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+$encoder addPoint 20000 60000
+$encoder addPoint 80000 60000
+$encoder end
+
 # VT MIX
 # Every third LVT or RVT cell becomes its SLVT twin, which takes SLVT past a quarter of the cells.
 set db [ord::get_db]
