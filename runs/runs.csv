@@ -7,3 +7,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007-detail-route-first,detailed route (stopped),,,,,30695 after the first iteration,14423,first full attempt stopped for memory at 70% of the second iteration with 16432 left; 37 GB at 8 threads
 007-detail-route,detailed route,,,,0,0 (router),14423,second run alone: 7 iterations in 2 h 5 min at 37.9 GB; 738461 um of wire on M2 to M7; timing follows extraction
 007-extracted,detailed route with extracted parasitics,-20.7,-57,-12.5,0,0 (router),14423,before the ECO; 183 pins over the 320 ps slew limit; worst setup in upsampler lane 11 and worst hold at the motion SRAM write data
+009-eco-insert,ECO with new cells (stopped),,,,0,1137 after the second pass,14423,144 cells added and 275 nets rerouted; the router went over the whole die and stopped on scan pins without access points (DRT-1231) after 1 h
+009-eco-swaps,ECO by Vt swaps (final),4.2,0,-2.5,0,0 (router),14423,21 cells to SLVT and 38 to RVT; no wire changed; 182 pins over the slew limit; extracted again
+010-signoff,sign-off run,4.2,0,-2.5,0,0 judged (103 of 512 windows),14433,25 checks pass; slack and electrical fail and rtl is open; IR 13.2 mV VDD; clock cells 12.86 mV VDD over 11.2 mV

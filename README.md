@@ -4,32 +4,41 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 ![Routed rosalind_ilp: SRAMs along the north edge, bus pins on the south edge, ring and scan pins on the west edge](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The flow runs from synthesis through detailed routing: global route met timing at both corners (+1.9 ps setup at SS, +4.4 ps hold at FF, no overflow), and detailed routing finished with no router violation. With extracted parasitics the routed database misses setup by 20.7 ps and hold by 12.5 ps and has 183 slew violations, which the ECO stage is written to repair. The ECO, the GDS, the hand-off views and the full sign-off run have not been made yet.
+The design is **not signed off**. The RTL is frozen (see below), and the flow runs from synthesis to a routed,
+filled GDS and the hand-off views. The first full sign-off run (runs/010-signoff.rst) passed 25 checks, among
+them DRC, LVS, routing, IR and the port clock skew. It failed on hold at FF by 2.5 ps at two SRAM inputs and on
+slew at 19 nets, and the register proof against the RTL is open. The project's clock-cell IR check fails on VDD
+(12.86 mV against 11.2 mV). Each miss is listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +1.9 ps at global route after repair; -20.7 ps (TNS -57 ps) routed and extracted, before the ECO; propagated clocks, 5% OCV | runs/006-select-copies.rst, runs/007-detail-route.rst |
-| hold | 8 ps uncertainty, at FF | +4.4 ps at global route; -12.5 ps routed and extracted, at the motion SRAM's write data | runs/006-select-copies.rst, runs/007-detail-route.rst |
-| slew | 320 ps (Liberty) | 183 pins over, worst 423 ps, routed and extracted | runs/007-detail-route.rst |
-| routing | no router violation, signals on M1 to M7 | 0 violations, 738,461 um of wire on M2 to M7, none on M8 and M9 | runs/007-detail-route.rst |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +4.2 ps, extracted, propagated clocks, 5% OCV | runs/010-signoff.rst |
+| hold | 8 ps uncertainty, at FF | -2.5 ps at 2 of 37,985 endpoints (first motion SRAM's write data); +2.3 ps at SS | runs/009-eco.rst, runs/010-signoff.rst |
+| slew | 320 ps (Liberty) | 175 pins over at FF, 102 at SS, worst 421 ps, on 19 nets | runs/010-signoff.rst |
+| port registers' clock arrival | 5% of the period from the mean | 42.3 ps at most, 0 of 564 over | runs/010-signoff.rst |
+| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 738,461 um of wire on M2 to M7 | runs/007-detail-route.rst, runs/010-signoff.rst |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/010-signoff.rst |
+| static IR per rail, power virus | 2.4% (16.8 mV) at the unscaled load | VDD 13.2 mV (1.89%), VSS 9.75 mV (1.39%), estimate | runs/010-signoff.rst, maps runs/ir_VDD.png and runs/ir_VSS.png |
+| static IR at clock cells | 1.6% (11.2 mV) | VDD 12.86 mV, 79 of 3,066 cells over; VSS 9.75 mV | runs/010-signoff.rst |
+| power, power-virus run at TT | not specified | 62.9 mW, of which SRAMs 21.1 mW (specified 19.6 mW) and clock 13.5 mW | runs/010-signoff.rst |
 | sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | bench run sustained |
 | macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
 | motion response | exactly 5 cycles | 5 cycles, checked on every response | bench runs motion, power_virus |
-| cells as placed | about 48,000 | 96,134 at global route, 83,145 synthesized | runs/006-select-copies.rst |
-| standard-cell area | about 8,000 um2 | 14,423 um2 at global route | runs/006-select-copies.rst |
+| cells as placed | about 48,000 | 96,134 (fill aside), 83,134 synthesized | runs/009-eco.rst |
+| standard-cell area | about 8,000 um2 | 14,423 um2 | runs/009-eco.rst |
 | outline | 2:1 at 53% utilization | 314.82 x 157.41 um die, 52.87% at the floorplan | runs/006-select-copies.rst |
-| SLVT share | at most 25% of cells | 11.2% | runs/006-select-copies.rst |
-| static IR per rail, power virus | 2.4% (16.8 mV) at the unscaled load | VDD 6.60 mV, VSS 6.08 mV (estimate: flat 1.5 W/mm2, placed grid) | runs/002-grid-ir.rst |
-| static IR at clock cells | 1.6% (11.2 mV) | 5.49 mV at the clock gates (estimate, no tree yet) | runs/002-grid-ir.rst |
-| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (default draw), 29 of 30 and 19 of 20 (seed 2) | signoff mutants |
-| gate-level bench | passes on both netlists | passes, synthesized and global-route netlists, 18 of 18 | signoff gatesim |
-| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,191 flops, global-route netlist | runs/008-netlist-checks.rst |
-| four-state reset | no control output unknown after reset | 15 of 15 control bits known, global-route netlist | runs/008-netlist-checks.rst |
+| SLVT share | at most 25% of cells | 11.3% | runs/009-eco.rst |
+| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | runs/010-signoff.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | runs/010-signoff.rst |
+| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | runs/010-signoff.rst |
+| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,191 flops, final netlist | runs/010-signoff.rst |
+| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | runs/010-signoff.rst |
 
-The figures come from the RTL of commit 9cf11a4 and the scripts of commit ef69dfe, except the IR figures (run 002, an earlier netlist of the same outline rule). Figures that involve an SRAM's timing rest on the kit's typical-only fakeram Liberty and are estimates.
+The figures come from the RTL of commit 9cf11a4 and the flow scripts of commit 8806efb. Figures that involve an
+SRAM's timing or power rest on the kit's typical-only fakeram Liberty and the specification's macro power, and
+are estimates.
 
 ## RTL freeze
 
@@ -42,11 +51,23 @@ The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core heig
 
 ## Open
 
-- The ECO on the routed database (setup -20.7 ps, hold -12.5 ps and 183 slew violations with extracted parasitics), the GDS and the hand-off views, then the full `make signoff` run. The detailed router needs 38 GB and two hours on 8 threads, so nothing else may run beside it. Until that run, only these sign-off checks have been run on the global-route database: gatesim, equiv, structure and crossings pass, placement, macros, grid and size pass, and rtl fails (listed in `signoff/pending`). Timing, electrical rules, routing, antenna, power, IR, DRC and LVS have not been judged, and the clock IR check and the drop maps wait for the sign-off's voltage files.
-- The rtl check. The register proof against the RTL fails, although the bench passes on both netlists and the synthesized and global-route netlists are proved equal. Most of the RTL registers without a partner are bits of arrays that synthesis widened into memories of two words and renamed. Mapping the memories to flops ahead of coarse synthesis gave matching names for all but 162 registers, at 6,300 more cells, and still left 10,950 next states differing, so the cause is not found yet.
-- Port registers' clock arrival. A query at global route of the clock arrival at 235 registers on port paths found 85 of them 30 to 50 ps after the registers' mean at SS and two 130 ps ahead of it, where the clocks check allows 5% of the period or 30 ps on ASAP7. The sign-off's clocks check has not judged it yet.
+- Hold at FF, -2.5 ps at the first motion SRAM's write data. The SRAM clock arrives late through the buffer that
+  hangs it on the register tree, and the data path is RVT already. The fix is at the clock tree or in the
+  global-route hold margin on SRAM inputs, and needs routing again.
+- Slew on 19 nets whose weak drivers global route judged within the limit. The fix is a slew margin in the
+  global-route repair, and needs routing again.
+- IR at the clock cells on VDD. The bump array keeps every pad inside the die, which leaves up to 32 um from an
+  edge to the nearest bump where the plan allows 25 um, and the upsampler's south-east corner is 70 um from the
+  nearest VDD feed point. A centred array of 7 columns and 4 rows meets the plan, and needs the flow again from the
+  power grid.
+- The rtl check. The register proof against the RTL fails although the bench passes on both netlists and the
+  final netlist is proved equal to the synthesized one. Memory bits that synthesis leaves with generated names
+  account for about 2,000 registers without a partner. Trial netlists with memories mapped early and FSM recoding
+  off paired all but about 160 registers, mostly duplicates that synthesis merged, and still left about 10,000
+  next states differing, so the cause is not found (`signoff/pending`).
+- The ECO stage repairs by Vt swaps only, since inserting cells made the router rework the whole die (run 009).
 - Surviving mutants, each with its reason. Default draw: the load condition of the motion write buffer's done registers (`rtl/ilp_mot_write.sv`), shown equivalent by a SymbiYosys proof with every input of the module free. Seed 2: a bit of the row-buffer store count in `ilp_dbf_filter`, shown equivalent by ABC's `dprove` on a miter of the module; and the acknowledge condition in `ilp_ring_receive`, which captures the status copy one ring cycle later. The specification does not fix the phase of the 256-cycle status transfer, so no test from the specification can see that cycle. The slot-taken term of `next_ready` is caught by the stall run.
-- The limits file plans 96,000 cells for the size check, twice the 48,000 of the requirements. The synthesized netlist has 83,145 cells, which passes that bar and would fail one set from 48,000.
+- The limits file plans 96,000 cells for the size check, twice the 48,000 of the requirements. The synthesized netlist has 83,134 cells, which passes that bar and would fail one set from 48,000.
 
 ## Layout of the repository
 
@@ -70,7 +91,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 ## Commands
 
 - `make ci` is the test command: model self-test, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its broken case, and `signoff run --early` on the placed database.
-- `make place`, `make cts`, `make global-route` and `make route` run the flow into `build/flow/` up to detailed placement, the clock tree, global route with repair, and detailed route. `make eco` extracts the routed database and repairs what it misses, `make final` writes the final database, DEF, netlist and reports, and `make gds` streams the GDS.
+- `make place`, `make cts`, `make global-route` and `make route` run the flow into `build/flow/` up to detailed placement, the clock tree, global route with repair, and detailed route. `make eco` extracts the routed database and repairs what it misses by Vt swaps, which keep every wire, `make final` writes the final database, DEF, netlist and reports, and `make gds` streams the GDS.
 - `make handoff` collects the GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and pin order in `build/handoff/`.
 - `make signoff` builds all of that and runs `signoff run signoff/rosalind_ilp.toml` and the project's own checks: the floorplan check on the final database (utilization, outline, macros, pins, layers, chains, SLVT share), drop at every clock buffer and gate from the sign-off's voltage files (`make clock-ir`), a gate-level scan shift through every chain (`make scan-shift`) and a four-state reset check in Icarus (`make reset-check`). Each own check has a `-fails` target that runs it on a broken input and passes only when the check fails. The detailed router needs about 37 GB at 8 threads.
 - `make ir-maps` draws both rails' drop maps from the sign-off's voltage files, `make picture-place` and `make picture-routed` draw the layout.
