@@ -130,13 +130,13 @@ The eleven SRAMs stand in one row along the north edge of the core, flush with i
 
 The 256x128 memories are 84 um tall, so the logic fills the southern half of the core and the channels, close to the bus pins on the south edge. Every bus pin is on the south edge on M5, in the order of ``flow/pin_order.txt``. The ring, its clock and reset and the scan ports are on the west edge on M4, 0.96 um apart and centred. Signals route on M2 to M7 and reach M1 for pin access. M8 and M9 carry only the grid.
 
-The grid has M1 rails, VDD and VSS straps in pairs on M5 (0.12 um every 5.4 um, and every 2.16 um over the SRAMs), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), and M8 and M9 (1.6 um every 6.25 um). It is fed from 16 um bumps at a 50 um pitch, each rail's bumps in a checkerboard.
+The grid has M1 rails, VDD and VSS straps in pairs on M5 (0.12 um every 5.4 um, and every 2.16 um over the SRAMs), M6 (0.288 um every 5.4 um), M7 (0.544 um every 10.8 um), and M8 and M9 (1.6 um every 6.25 um). It is fed from 16 um bumps at a 50 um pitch, each rail's bumps in a checkerboard. The array is centred with a bump column on the die's vertical centre line and its rows half a pitch off the horizontal one. That gives 7 columns and 4 rows and leaves no edge more than 7.4 um from a bump column or row. The outer pads straddle the block's edge, since the chip's array runs on over the neighbouring blocks, and each rail is fed wherever one of its M9 straps crosses under one of its pads.
 
 Clocking
 --------
 
 ``core_clk`` enters at the middle of the south edge and ``ring_clk`` on the west edge, and each has its own tree of BUFx4, BUFx8 and BUFx12 in SLVT, built with M5 wire estimates. The tree builder balances the clock gates' subtrees against the ungated registers with delay buffers. The SRAMs' clock pins are kept off the tree while it is built. Each then gets its own BUFx4 beside the pin, fed from a tree net whose driver switches 60 to 140 ps ahead of the registers' mean arrival at the fast corner, because every SRAM input needs about 50 ps of hold.
 
-The constraints are read again once the tree is built, so the port budgets count from the registers' mean clock arrival at each corner. Hold is repaired at the fast corner with 5 ps beyond the 8 ps uncertainty.
+The constraints are read again once the tree is built, so the port budgets count from the registers' mean clock arrival at each corner. Hold is repaired at the fast corner with 5 ps beyond the 8 ps uncertainty. At global route the SRAM inputs are repaired with 15 ps more, because extraction moves the SRAM clocks later against their launching registers than the global routes predict.
 
 Scan flops are stitched after global placement. The core flops are cut by height into 15 bands of equal count, and each chain runs east along the lower half of its band and back west along the upper half, so both its ends lie near the scan pins. The ring's 204 flops form chain 15. No chain ends on a synchronizer's first stage.

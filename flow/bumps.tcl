@@ -1,6 +1,7 @@
 # BUMP ARRAY
 # The bump array is centred on the die. On each axis it takes the phase, a bump at the centre or half a pitch off,
-# that leaves the edges nearest to a bump, with every pad inside the die. VDD and VSS alternate in a checkerboard.
+# that leaves the edges nearest to a bump. The chip's array runs on over the neighbouring blocks, so a pad whose
+# centre lies on the die may straddle its edge. VDD and VSS alternate in a checkerboard.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -14,7 +15,7 @@ foreach length $die_size {
     set k [expr {-int($length / $bump_pitch) - 1}]
     for {} {$k <= int($length / $bump_pitch) + 1} {incr k} {
       set centre [expr {$length / 2 + ($k + $phase) * $bump_pitch}]
-      if {$centre - $bump_pad / 2 >= 0 && $centre + $bump_pad / 2 <= $length} { lappend centres $centre }
+      if {$centre >= 0 && $centre <= $length} { lappend centres $centre }
     }
     set reach [expr {max([lindex $centres 0], $length - [lindex $centres end])}]
     if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $centres] }
@@ -24,8 +25,8 @@ foreach length $die_size {
 lassign $bump_rows bump_x bump_y
 
 # FEED POINTS
-# A bump feeds its rail wherever one of that rail's M9 straps crosses under its pad. Each such crossing becomes a
-# pin of the rail on M9, and its centre a power source for sign-off.
+# A bump feeds its rail wherever one of that rail's M9 straps crosses under its pad. Each such crossing, cut to the
+# strap, becomes a pin of the rail on M9, and its centre a power source for sign-off.
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {$bump_pad / 2}]
 set sources [dict create VDD {} VSS {}]
@@ -37,7 +38,9 @@ foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] eq $m9 && ![$box isVia]} { lappend straps [list [$box xMin] [$box xMax]] }
+      if {[$box getTechLayer] eq $m9 && ![$box isVia]} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
     }
   }
   set column 0
@@ -47,13 +50,16 @@ foreach net_name {VDD VSS} {
       set rail [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
       if {$rail eq $net_name} {
         foreach strap [lsort -unique $straps] {
-          lassign $strap left right
+          lassign $strap left right strap_bottom strap_top
           set centre [expr {($left + $right) / 2.0 / $dbu}]
           if {$centre < $x - $half || $centre > $x + $half} continue
+          set bottom [expr {max($strap_bottom, round(($y - $half) * $dbu))}]
+          set top [expr {min($strap_top, round(($y + $half) * $dbu))}]
+          if {$bottom >= $top} continue
           set pin [odb::dbBPin_create $bterm]
-          odb::dbBox_create $pin $m9 $left [expr {round(($y - $half) * $dbu)}] $right [expr {round(($y + $half) * $dbu)}]
+          odb::dbBox_create $pin $m9 $left $bottom $right $top
           $pin setPlacementStatus FIRM
-          dict lappend sources $net_name [list $centre $y]
+          dict lappend sources $net_name [list $centre [expr {($bottom + $top) / 2.0 / $dbu}]]
         }
       }
       incr row

@@ -20,16 +20,26 @@ write_corner_slack $reports/9_slack_before_repair.txt
 
 # TIMING REPAIR
 # Each repair moves cells, so the nets they touch are routed again before the next one reads the parasitics.
-# Hold keeps the tree stage's 5 ps past the uncertainty.
-repair_design
+# Hold keeps the tree stage's 5 ps past the uncertainty. Extracted wires raised slews by up to a third over this
+# stage's estimate on weak drivers with a large fanout, so slew is repaired with a 25% margin (run 009).
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+
+# SRAM inputs are repaired with 15 ps more hold margin. After extraction their clocks came up to 17 ps later against
+# the launching registers than this stage estimated (run 009), and their data paths have setup slack to spare.
+set sram_clock_pins [get_pins -quiet {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+if {[llength $sram_clock_pins] != 14} {
+  error "found [llength $sram_clock_pins] SRAM clock pins, expected 14"
+}
+set_clock_uncertainty -hold 23 $sram_clock_pins
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_clock_uncertainty -hold 8 $sram_clock_pins
 puts "GRT [expr {[llength [$block getInsts]] - $before}] cells added by setup and hold repair"
 global_route -start_incremental
 detailed_placement

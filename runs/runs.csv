@@ -10,3 +10,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 009-eco-insert,ECO with new cells (stopped),,,,0,1137 after the second pass,14423,144 cells added and 275 nets rerouted; the router went over the whole die and stopped on scan pins without access points (DRT-1231) after 1 h
 009-eco-swaps,ECO by Vt swaps (final),4.2,0,-2.5,0,0 (router),14423,21 cells to SLVT and 38 to RVT; no wire changed; 182 pins over the slew limit; extracted again
 010-signoff,sign-off run,4.2,0,-2.5,0,0 judged (103 of 512 windows),14433,25 checks pass; slack and electrical fail and rtl is open; IR 13.2 mV VDD; clock cells 12.86 mV VDD over 11.2 mV
+011-bumps-and-margins,global route,1.8,0,5.0,0,not routed,14458,7 x 4 bumps with edge pads over the block edge; slew margin 25% (89 buffers); SRAM inputs 15 ps more hold margin (952 hold buffers); SRAM inputs +11.9 ps hold

@@ -36,7 +36,7 @@ slew at 19 nets, and the register proof against the RTL is open. The project's c
 | scan shift through every chain | every chain shifts | 16 of 16 chains, 18,191 flops, final netlist | runs/010-signoff.rst |
 | four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | runs/010-signoff.rst |
 
-The figures come from the RTL of commit 9cf11a4 and the flow scripts of commit 8806efb. Figures that involve an
+The figures come from the RTL of commit 9cf11a4 and the flow scripts of commit 8806efb, before the changes of run 011. Figures that involve an
 SRAM's timing or power rest on the kit's typical-only fakeram Liberty and the specification's macro power, and
 are estimates.
 
@@ -56,10 +56,13 @@ The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core heig
   global-route hold margin on SRAM inputs, and needs routing again.
 - Slew on 19 nets whose weak drivers global route judged within the limit. The fix is a slew margin in the
   global-route repair, and needs routing again.
-- IR at the clock cells on VDD. The bump array keeps every pad inside the die, which leaves up to 32 um from an
-  edge to the nearest bump where the plan allows 25 um, and the upsampler's south-east corner is 70 um from the
-  nearest VDD feed point. A centred array of 7 columns and 4 rows meets the plan, and needs the flow again from the
-  power grid.
+- IR at the clock cells on VDD. The bump array of the signed-off database keeps every pad inside the die, which
+  leaves up to 32 um from an edge to the nearest bump where the plan allows 25 um, and the upsampler's south-east
+  corner is 70 um from the nearest VDD feed point.
+- The flow now places a 7 x 4 bump array whose edge pads straddle the block's edge, repairs slew at global route
+  with a 25% margin, and gives SRAM inputs 15 ps more hold margin (runs/011-bumps-and-margins.rst). These changes
+  address the three misses above. They have been run to global route only (setup +1.8 ps, hold +5.0 ps, no
+  overflow), so the figures in the table above still come from the earlier scripts.
 - The rtl check. The register proof against the RTL fails although the bench passes on both netlists and the
   final netlist is proved equal to the synthesized one. Memory bits that synthesis leaves with generated names
   account for about 2,000 registers without a partner. Trial netlists with memories mapped early and FSM recoding
