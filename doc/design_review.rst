@@ -37,8 +37,8 @@ Checked and found sound: 140 cycles a macroblock needed and about 1.46 times mar
    * - R5
      - Static IR with one feed point per bump and over-counted SRAM power: about 5% drop against 2.4%, and the east 20 um outside every bump cell.
      - high
-     - Bump array centred on the die, 16 um pads fed at every M9 strap under them, M8 and M9 sized from a floorplan IR run before RTL freeze.
-     - IR run on the placed grid (grid IR record in runs/)
+     - Bump array centred on the die, 16 um pads fed at every M9 strap under them, M8 and M9 sized from a floorplan IR run before RTL freeze. The first array kept every pad inside the die and left the east edge 32 um from a bump, so the edge pads now straddle the block's edge.
+     - IR run on the placed grid (grid IR record in runs/), sign-off IR and the clock-cell IR check on the routed database (first full sign-off run in runs/)
    * - R6
      - SRAM power counted 3.7 times: the fakeram Liberty already states about 3 mW of clock power.
      - high
