@@ -44,8 +44,11 @@ constrained  pass    nothing unconstrained
 
 The hold miss is at the first motion SRAM, whose clock comes late through its own buffer (run 009). The slew
 misses sit on 19 nets with weak drivers and large fanout that global route judged within the limit (run 009).
-The macro power of 21.1 mW is 1.5 mW above the 19.6 mW that the specification gives for the 11 SRAMs. We have
-not yet found what the Liberty copies still add.
+The macro power of 21.1 mW is 1.5 mW above the 19.6 mW that the specification gives for the 11 SRAMs. The
+power report's instance table books the switching power of the nets that each SRAM drives, its read-data wires,
+to the SRAM: 0.71 mW for the macroblock buffer, 0.44 mW for the three transpose memories and 0.32 mW for the seven
+256x128 memories, with no internal or leakage power left in the Liberty copies. So the specified SRAM power is
+counted once, as design review R6 asks.
 
 Own checks
 ----------

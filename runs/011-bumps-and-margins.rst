@@ -64,4 +64,27 @@ The flat load is lighter than the power-virus run's, which put VDD at 13.2 mV on
 ratios above, the clock cells would come to about 8 to 10 mV on VDD, but that is an estimate until the sign-off
 runs on the routed database.
 
-Not run yet: detailed routing, the ECO, extraction and the sign-off on this database.
+Routed
+------
+
+The database then went through detailed routing (0 violations after 7 iterations, 1 h 25 min on 8 threads,
+30,610 violations after the first), extraction, the ECO by Vt swaps, the final stage, GDS and timing views, with
+the flow of commit 57b3397:
+
+===========================  ==================  ==================
+figure (extracted)           run 009 (old flow)  this run
+===========================  ==================  ==================
+setup at SS before the ECO   -20.7 ps            -2.1 ps (TNS -12.4)
+hold at FF before the ECO    -12.5 ps            -3.0 ps (TNS -5.7)
+pins over the slew limit     183                 0
+ECO swaps                    21 SLVT, 38 RVT     46 SLVT, 19 RVT
+setup at SS after the ECO    +4.2 ps             +7.6 ps
+hold at FF after the ECO     -2.5 ps             0.0 ps (rounded)
+cells (fill aside)           96,134              96,531
+SLVT share                   11.3%               11.2%
+===========================  ==================  ==================
+
+These are the flow's own reports (``build/flow_next/reports/12_slack.txt`` and ``12_electrical.txt``). A full
+sign-off run on this database was started and had passed lock, design, bench, coverage, size, structure,
+placement, equiv, crossings and grid when the session ended, so timing, IR, the clock-cell IR check, DRC and LVS
+on it are not judged yet, and the pending rows of run 010 stay as they are.
