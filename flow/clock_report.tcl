@@ -95,6 +95,15 @@ proc write_clock_tree_report {file clock hold_buffers} {
         [expr {($time - $mean) * 1e12}]]
     }
   }
+  # Clock-pin slew, the larger of the loaded corners'
+  set worst {0 none}
+  set over 0
+  dict for {pin corners} $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > 60} { incr over }
+    if {$slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin]] }
+  }
+  puts $handle [format "register clock-pin slew worst %.1f ps at %s, %d pins over 60 ps" {*}$worst $over]
   puts $handle "hold buffers added $hold_buffers"
   close $handle
 }

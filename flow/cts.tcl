@@ -53,6 +53,87 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# CLOCK LEAVES
+# The tree builder leaves some leaf buffers of the gated trees 55 to 72 um from their registers, and hangs a few
+# registers on nets that also drive clock buffers. Those clock pins saw 62 to 88 ps of slew after extraction against
+# the 60 ps limit (run 015). A register on such a net moves to the nearest leaf net below it, which is behind the
+# same gate, and each leaf buffer then moves to the middle of its sinks' bounding box.
+proc clock_buffer_outputs {net} {
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} { lappend outputs $output }
+  }
+  return $outputs
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![llength [clock_buffer_outputs $net]]} continue
+  set registers [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  if {![llength $registers]} continue
+
+  set leaves {}
+  set front [clock_buffer_outputs $net]
+  while {[llength $front]} {
+    set next {}
+    foreach below $front {
+      set outputs [clock_buffer_outputs $below]
+      if {[llength $outputs]} { lappend next {*}$outputs } else { lappend leaves $below }
+    }
+    set front $next
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [[net_driver $leaf] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $nearest 1]
+    incr moved_registers
+  }
+}
+puts "CTS $moved_registers registers moved from upper clock nets to leaf nets"
+
+set moved_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [clock_buffer_outputs $net]]} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} continue
+  set master [$driver getMaster]
+  $driver setLocation \
+    [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2}]
+  $driver setPlacementStatus PLACED
+  incr moved_buffers
+}
+puts "CTS $moved_buffers leaf buffers moved to their sinks"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK BUFFERS
 # Follows a clock net back to its port through buffers alone, and returns the nets on the way, or nothing when a
 # clock gate or another cell stands between.
@@ -111,6 +192,17 @@ estimate_parasitics -placement
 set means [dict create]
 foreach corner {slow fast} {
   dict set means $corner [mean_clock_arrival core_clk $corner]
+}
+
+# Nets that drive registers are left out. An SRAM clock buffer 100 um away on a leaf net raised the slew at that
+# leaf's registers to 64 ps (run 015).
+dict for {name driver} $free_nets {
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      dict unset free_nets $name
+      break
+    }
+  }
 }
 
 set leads [dict create]

@@ -20,15 +20,18 @@ write_corner_slack $reports/9_slack_before_repair.txt
 
 # TIMING REPAIR
 # Each repair moves cells, so the nets they touch are routed again before the next one reads the parasitics.
-# Hold keeps the tree stage's 5 ps past the uncertainty. Extracted wires raised slews by up to a third over this
-# stage's estimate on weak drivers with a large fanout, so slew is repaired with a 25% margin (run 009).
+# Extracted wires raised slews by up to a third over this stage's estimate on weak drivers with a large fanout, so
+# slew is repaired with a 25% margin (run 009).
 repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_design.rpt
 
+# After extraction the routed database of run 015 read 24 ps worse setup and 9 ps worse hold than this stage
+# (-24.3 against -0.2 ps, -4.0 against +4.6 ps). Setup is repaired 20 ps past the limit and hold 10 ps past the
+# uncertainty, so that the ECO mends only the last picoseconds.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # SRAM inputs are repaired with 15 ps more hold margin. After extraction their clocks came up to 17 ps later against
 # the launching registers than this stage estimated (run 009), and their data paths have setup slack to spare.
@@ -38,7 +41,7 @@ if {[llength $sram_clock_pins] != 14} {
 }
 set_clock_uncertainty -hold 23 $sram_clock_pins
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_clock_uncertainty -hold 8 $sram_clock_pins
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 puts "GRT $hold_buffers cells added by hold repair"
