@@ -24,8 +24,18 @@ signoff_partial() {
 mkdir -p build/ci
 step model_selftest python3 model/ilp_model.py selftest
 step cases_current cases_current
-step function signoff_partial build/ci/function.log --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci
+# The function checks read no flow result, so they run beside the flow and report after it.
+signoff_partial build/ci/function.log --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci \
+  > /dev/null 2>&1 &
+function_job=$!
+function_result() {
+  wait "$function_job"
+  local status=$?
+  cat build/ci/function.log
+  return $status
+}
 step flow make ci-flow NUM_CORES=8
+step function function_result
 step early signoff_partial build/ci/early.log --early build/flow/6_scan_stitch.odb -j 8 --out build/signoff/early
 
 summary
