@@ -16,3 +16,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013-run011-signoff,sign-off run,7.6,0,0.003,0,0 judged (103 of 512 windows),14458,run 011 rebuilt from scratch and signed off: 27 checks pass; rtl fails (old synthesis); slew 0; IR VDD 7.79 mV VSS 8.58 mV; clock cells 7.40 and 8.58 mV pass
 014-clock-tree,global route,-0.2,-0.2,4.6,0,not routed,14535,new synthesis; chains stitched by leaf after the tree; gates at their registers; SRAM clocks by trial; 5312+1359 hold buffers against 9857+1196 with the old tree on the same netlist; skew 89.6 ps SS
 015-signoff,sign-off run,0.3,0,0.1,0,0 judged (103 of 512 windows),14545,new synthesis and tree from a clean folder; before the ECO -24.3 setup and -4.0 hold; 169 SLVT and 34 RVT swaps; rtl passes; clock-pin slew at TT 83.5 ps at 18 pins fails; IR VDD 7.89 VSS 8.67 mV
+016-clock-leaves,sign-off run,2.9,0,4.3,0,0 judged (103 of 512 windows),14653,leaves at their sinks and global-route margins of 20 ps setup and 10 ps hold; before the ECO -1.2 setup and -2.4 hold; 11 SLVT and 6 RVT swaps; clock-pin slew at TT 47.8 ps; SIGNOFF PASS and own checks pass

@@ -4,42 +4,40 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 ![Routed rosalind_ilp: SRAMs along the north edge, bus pins on the south edge, ring and scan pins on the west edge](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen (see below), and the flow runs from synthesis to a routed,
-filled GDS and the hand-off views. In the last full sign-off run (runs/015-signoff.rst) the design missed one
-check: the clock-pin slew at TT is over 60 ps at 18 of 18,172 pins (83.5 ps at worst), where the tree builder
-hung a flop on an upper net of the register tree. That miss is listed in `signoff/pending` with its cause. Three more checks failed only
-on pending rows of run 010 under which nothing failed any more, and those rows are removed. The register proof
-against the RTL, setup, hold, slew, IR and the clock-cell IR pass.
+The design is signed off: one `make signoff` (runs/016-clock-leaves.rst) gave SIGNOFF PASS on `rosalind_ilp`
+with every check of the sign-off passing, and the project's own checks (floorplan, clock-cell IR, scan shift
+through every chain, four-state reset) passed. The RTL is frozen (see below), and the flow runs from synthesis to
+a routed, filled GDS and the hand-off views. `signoff/pending` is empty.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +0.3 ps, extracted, propagated clocks, 5% OCV | runs/015-signoff.rst |
-| hold | 8 ps uncertainty, at FF | +0.1 ps at FF, +11.3 ps at SS | runs/015-signoff.rst |
-| slew | 320 ps (Liberty) | 0 pins over at every corner | runs/015-signoff.rst |
-| clock-pin slew at TT | 60 ps | 83.5 ps, 18 of 18,172 pins over (open) | runs/015-signoff.rst |
-| port registers' clock arrival | 5% of the period from the mean | 35.3 ps at most, 0 of 564 over | runs/015-signoff.rst |
-| register proof against the RTL | every register | passes, 10 of 57,241 points on random cycles | runs/015-signoff.rst |
-| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 789,621 um of wire | runs/015-signoff.rst |
-| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/015-signoff.rst |
-| static IR per rail, power virus | 2.4% (16.8 mV) at the unscaled load | VDD 7.89 mV (1.13%), VSS 8.67 mV (1.24%), estimate | runs/015-signoff.rst, maps runs/ir_VDD.png and runs/ir_VSS.png |
-| static IR at clock cells | 1.6% (11.2 mV) | VDD 7.85 mV, VSS 8.67 mV | runs/015-signoff.rst |
-| power, power-virus run at TT | not specified | 63.7 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | runs/015-signoff.rst |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | runs/016-clock-leaves.rst |
+| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | runs/016-clock-leaves.rst |
+| slew | 320 ps (Liberty) | 0 pins over at every corner | runs/016-clock-leaves.rst |
+| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | runs/016-clock-leaves.rst |
+| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | runs/016-clock-leaves.rst |
+| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | runs/016-clock-leaves.rst |
+| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | runs/016-clock-leaves.rst |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/016-clock-leaves.rst |
+| static IR per rail, power virus | 2.4% (16.8 mV) at the unscaled load | VDD 7.87 mV (1.12%), VSS 8.70 mV (1.24%), estimate | runs/016-clock-leaves.rst, maps runs/ir_VDD.png and runs/ir_VSS.png |
+| static IR at clock cells | 1.6% (11.2 mV) | VDD 7.87 mV, VSS 8.70 mV | runs/016-clock-leaves.rst |
+| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | runs/016-clock-leaves.rst |
 | sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | bench run sustained |
 | macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
 | motion response | exactly 5 cycles | 5 cycles, checked on every response | bench runs motion, power_virus |
-| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 98,672 at global route (fill aside) | runs/014-clock-tree.rst, runs/015-signoff.rst |
-| standard-cell area | about 8,000 um2 | 14,545 um2 | runs/015-signoff.rst |
+| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | runs/016-clock-leaves.rst |
+| standard-cell area | about 8,000 um2 | 14,653 um2 | runs/016-clock-leaves.rst |
 | outline | 2:1 at 53% utilization | 314.82 x 157.41 um die, 53.75% at the floorplan | runs/012-rtl-proof.rst |
-| SLVT share | at most 25% of cells | 10.5% | runs/015-signoff.rst |
-| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | runs/015-signoff.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | runs/015-signoff.rst |
-| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | runs/015-signoff.rst |
-| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist, chains ordered by leaf | runs/015-signoff.rst |
-| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | runs/015-signoff.rst |
+| SLVT share | at most 25% of cells | 10.2% | runs/016-clock-leaves.rst |
+| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | runs/016-clock-leaves.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | runs/016-clock-leaves.rst |
+| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | runs/016-clock-leaves.rst |
+| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist, chains ordered by leaf | runs/016-clock-leaves.rst |
+| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | runs/016-clock-leaves.rst |
 
-The figures come from the RTL of commit 9cf11a4 and the flow scripts of commit 5c88e9e. Figures that involve an SRAM's timing or power rest on the kit's typical-only
+The figures come from the RTL of commit 9cf11a4 and the flow scripts of commit 3afa2ce. Figures that involve an SRAM's timing or power rest on the kit's typical-only
 fakeram Liberty and the specification's macro power, and are estimates.
 
 ## RTL freeze
@@ -49,20 +47,15 @@ The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core heig
 ## Deviations from the plan
 
 - The upsampler's bottom border repeats the macroblock's last row, so enhancement luma rows 23 to 31 and chroma rows 13 to 15 of every macroblock above the last row differ from whole-picture resampling (design review R1). The specification states this as the block's output, and `python3 model/ilp_model.py r1 CASE` counts the differing samples.
-- The requirements estimated about 48,000 placed cells. The specification's planned size is the frozen netlist's (96,000 in the limits): 90,122 cells after synthesis and 98,672 at global route. The deblocking filter keeps its working macroblock in 3,072 flops and the upsampler's vertical window is 3,360 flops, so the flop count is 18,172 against the 11,000 of the estimate, and scan, hold buffers and per-word array reads come on top. LANES is 16, the only value the upsampler supports: 32 output columns do not split into 12 or 24 lanes without a third step a row, which at 12 lanes would take 144 cycles a macroblock against the 140 allowed. The design neither pads nor cuts function to meet a cell count.
+- The requirements estimated about 48,000 placed cells. The specification's planned size is the frozen netlist's (96,000 in the limits): 90,122 cells after synthesis and 100,157 at global route. The deblocking filter keeps its working macroblock in 3,072 flops and the upsampler's vertical window is 3,360 flops, so the flop count is 18,172 against the 11,000 of the estimate, and scan, hold buffers and per-word array reads come on top. LANES is 16, the only value the upsampler supports: 32 output columns do not split into 12 or 24 lanes without a third step a row, which at 12 lanes would take 144 cycles a macroblock against the 140 allowed. The design neither pads nor cuts function to meet a cell count.
 
 ## Open
 
-- Clock-pin slew at TT, 83.5 ps against 60 ps at 18 pins (`signoff/pending`). A flop hangs directly on an upper
-  net of the register tree that also drives 12 leaf buffers over 56 x 32 um. The tree builder does this on the
-  new synthesis's placement with either tree stage, so the fix is a rule at the tree stage, and it needs routing
-  again.
-- Setup and hold after routing lean on the ECO: the routed database missed setup by 24.3 ps and hold by 4.0 ps
-  before 203 Vt swaps (runs/015-signoff.rst). The worst path runs from an ungated register that the tree builder's
-  delay buffers clock 62 ps after its clock-gated capture register.
-- The clock gates still lead their registers by about 88 ps at SS, and chains keep their band membership, so 4,265
-  of 18,156 scan links cross clock leaves (runs/014-clock-tree.rst).
+- The clock gates still lead their registers by about 88 ps at SS, and chains keep their band membership, so 4,264
+  of 18,156 scan links cross clock leaves (runs/016-clock-leaves.rst).
 - The ECO stage repairs by Vt swaps only, since inserting cells made the router rework the whole die (run 009).
+  Global route now repairs with 20 ps of setup and 10 ps of hold margin, so the routed database came within 2.4 ps
+  of the limits and needed 17 swaps. ECO insertion with incremental routing was not tried.
 - Surviving mutants, each with its reason. Default draw: the load condition of the motion write buffer's done registers (`rtl/ilp_mot_write.sv`), shown equivalent by a SymbiYosys proof with every input of the module free. Seed 2: a bit of the row-buffer store count in `ilp_dbf_filter`, shown equivalent by ABC's `dprove` on a miter of the module; and the acknowledge condition in `ilp_ring_receive`, which captures the status copy one ring cycle later. The specification does not fix the phase of the 256-cycle status transfer, so no test from the specification can see that cycle. The slot-taken term of `next_ready` is caught by the stall run.
 
 ## Layout of the repository
