@@ -15,7 +15,7 @@ Signals use M1 to M7. M8 and M9 carry power only, so the chip may route over the
 Power
 -----
 
-The block has one supply, VDD and VSS. Its grid ends in M9 straps of 1.6 um, a VDD and VSS pair every 6.25 um, under a checkerboard of 16 um bumps at a 50 um pitch centred on the die. Bump centres lie at x = 7.41 + 50i um (i = 0 to 6) and y = 3.71 + 50j um (j = 0 to 3) from the die's lower-left corner, VDD where i + j is even, so the outer pads straddle the block's edge. The bump array must be the chip's, at the same pitch and phase. In the first full sign-off run, on the earlier 6 x 3 array, static drop under the power-virus run was 13.2 mV on VDD and 9.75 mV on VSS (runs/, first full sign-off run), against the 16.8 mV that the specification allows at the unscaled load. The 7 x 4 array has not been through sign-off yet. The specification's 3% is the block's whole share. A chip-level grid that adds drop above M9 must take it from that share.
+The block has one supply, VDD and VSS. Its grid ends in M9 straps of 1.6 um, a VDD and VSS pair every 6.25 um, under a checkerboard of 16 um bumps at a 50 um pitch centred on the die. Bump centres lie at x = 7.41 + 50i um (i = 0 to 6) and y = 3.71 + 50j um (j = 0 to 3) from the die's lower-left corner, VDD where i + j is even, so the outer pads straddle the block's edge. The bump array must be the chip's, at the same pitch and phase. With the 7 x 4 array, static drop under the power-virus run is 7.87 mV on VDD and 8.70 mV on VSS in the signed-off run (runs/016-clock-leaves.rst), and the same at the worst clock cells, against the 16.8 mV per rail and 11.2 mV at clock cells that the specification allows at the unscaled load. The earlier 6 x 3 array dropped 13.2 mV on VDD (runs/010-signoff.rst). The specification's 3% is the block's whole share. A chip-level grid that adds drop above M9 must take it from that share.
 
 Clocks and resets
 -----------------
