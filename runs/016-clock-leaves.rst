@@ -90,6 +90,9 @@ Own checks: the floorplan check passes on the final database, the clock-cell IR 
 8.70 mV on VSS against 11.2 mV, the scan shift passes through all 16 chains (18,172 flops), the reset check passes,
 and each fails on its broken input as it must.
 
+A second run of the command on the same build, ``signoff run signoff/rosalind_ilp.toml --release`` with its own
+output folder, also ended ``SIGNOFF PASS rosalind_ilp: 29 passed``, its record check (23 items) among them.
+
 Not checked
 -----------
 
@@ -98,4 +101,3 @@ Not checked
 - The next states of 10 of 18,478 registers rest on 64 random runs of 20,000 cycles, not on a full proof.
 - SRAM timing and power rest on the kit's typical-only fakeram views and the specification's macro power, so IR
   and power are estimates.
-- The run did not use ``signoff run --release``.
