@@ -6,8 +6,8 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 The design is signed off: one `make signoff` (runs/016-clock-leaves.rst) gave SIGNOFF PASS on `rosalind_ilp`
 with every check of the sign-off passing, and the project's own checks (floorplan, clock-cell IR, scan shift
-through every chain, four-state reset) passed. The release bars (`signoff run --release`) pass on the same build. The RTL is frozen (see below), and the flow runs from synthesis to
-a routed, filled GDS and the hand-off views. `signoff/pending` is empty.
+through every chain, four-state reset) passed. The release bars (`signoff run --release`) pass on the same build. The RTL is frozen (see below), and
+the flow runs from synthesis to a routed, filled GDS and the hand-off views. `signoff/pending` is empty.
 
 ## Targets and results
 
