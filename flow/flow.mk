@@ -22,7 +22,7 @@ export SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 RUN_STAGE = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(or $(2),$(1)).log
 
-.PHONY: synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails check-lef check-lef-fails check-views check-views-fails ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
@@ -33,7 +33,7 @@ eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/reports/12_slack.txt
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_slow.lib $(FLOW_BUILD)/final_fast.lib \
-  $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
+  $(FLOW_BUILD)/final_slow_min.lib $(FLOW_BUILD)/final_fast_min.lib $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
 ci-flow: flow-checks check-floorplan check-floorplan-fails
 
 # STAMPS
@@ -62,7 +62,8 @@ HASH_final_spef = $(FLOW_BUILD)/final.odb flow/extract.tcl flow/settings.tcl
 HASH_final_reports = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/final_reports.tcl flow/path_summary.tcl \
   constraints/func.sdc $(STAGE_CORNERS)
 HASH_gds = $(FLOW_BUILD)/final.def flow/gds.sh
-HASH_views = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl constraints/func.sdc $(STAGE_COMMON)
+HASH_views = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl flow/view_libraries.tcl \
+  constraints/func.sdc $(STAGE_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -135,7 +136,8 @@ $(FLOW_BUILD)/reports/12_slack.txt: $(STAMPS)/final_reports.sha
 $(FLOW_BUILD)/final.gds: $(STAMPS)/gds.sha
 	bash flow/gds.sh $(FLOW_BUILD) 2>&1 | tee $(FLOW_BUILD)/logs/gds.log; exit $${PIPESTATUS[0]}
 # Each corner's timing view is written in a session of its own, with only that corner's libraries loaded.
-$(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_slow.lib $(FLOW_BUILD)/final_fast.lib &: $(STAMPS)/views.sha
+$(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_slow.lib $(FLOW_BUILD)/final_fast.lib $(FLOW_BUILD)/final_slow_min.lib \
+  $(FLOW_BUILD)/final_fast_min.lib &: $(STAMPS)/views.sha
 	export VIEW_CORNER=slow; $(call RUN_STAGE,views,views_slow)
 	export VIEW_CORNER=fast; $(call RUN_STAGE,views,views_fast)
 
@@ -172,12 +174,58 @@ clock-ir-fails: $(FLOW_BUILD)/final.odb
 	  > $(FLOW_BUILD)/logs/clock_ir_broken.log 2>&1
 	cat $(FLOW_BUILD)/logs/clock_ir_broken.log
 	grep -q "FAIL clock_ir: VDD drops" $(FLOW_BUILD)/logs/clock_ir_broken.log
+	grep -q "FAIL clock_ir: VDD drops .* at the specified load" $(FLOW_BUILD)/logs/clock_ir_broken.log
 
-# Drop maps of both rails from the sign-off's voltage files, on a scale up to the 16.8 mV limit.
+# Port timing of both timing views against the final netlist and its parasitics. The broken copy of the slow view
+# has 50 ps less setup constraint on mreq_valid.
+VIEWS_CHECK := $(FLOW_BUILD)/views_check
+STA := sta -no_init -no_splash -exit
+check-views: $(FLOW_BUILD)/final_slow_min.lib $(FLOW_BUILD)/final_fast_min.lib $(FLOW_BUILD)/final.v
+	VIEWS_SCRATCH=$(VIEWS_CHECK) $(STA) scripts/check_views.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_views.log; \
+	  exit $${PIPESTATUS[0]}
+
+check-views-fails: $(FLOW_BUILD)/final_slow_min.lib $(FLOW_BUILD)/final_fast_min.lib $(FLOW_BUILD)/final.v
+	python3 tests/cases/shift_view_arc.py $(FLOW_BUILD)/final_slow.lib $(VIEWS_CHECK)/broken/final_slow.lib mreq_valid
+	! VIEWS_SCRATCH=$(VIEWS_CHECK)/broken SLOW_VIEW=$(VIEWS_CHECK)/broken/final_slow.lib $(STA) scripts/check_views.tcl \
+	  > $(FLOW_BUILD)/logs/check_views_broken.log 2>&1
+	cat $(FLOW_BUILD)/logs/check_views_broken.log
+	grep -q "FAIL views: slow setup mreq: .* worst mreq_valid by" $(FLOW_BUILD)/logs/check_views_broken.log
+
+# The abstract against the final layout: size, every signal pin, the supply ports on M8 and M9, obstructions.
+check-lef: $(FLOW_BUILD)/final.lef
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_LEF=$(FLOW_BUILD)/final.lef $(OPENROAD) scripts/check_lef.tcl
+
+# The broken copy has one pin moved, no VSS ports on M8 and an obstruction on M8.
+check-lef-fails: $(FLOW_BUILD)/final.lef
+	mkdir -p $(FLOW_BUILD)/cases
+	python3 tests/cases/broken_lef.py $(FLOW_BUILD)/final.lef $(FLOW_BUILD)/cases/broken.lef
+	! CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_LEF=$(FLOW_BUILD)/cases/broken.lef $(OPENROAD) scripts/check_lef.tcl \
+	  > $(FLOW_BUILD)/logs/check_lef_broken.log 2>&1
+	cat $(FLOW_BUILD)/logs/check_lef_broken.log
+	grep -q "FAIL lef: pin bmv_data\[0\] is at" $(FLOW_BUILD)/logs/check_lef_broken.log
+	grep -q "FAIL lef: VSS has 0 M8 ports" $(FLOW_BUILD)/logs/check_lef_broken.log
+	grep -q "FAIL lef: obstruction on M8" $(FLOW_BUILD)/logs/check_lef_broken.log
+
+# Drop maps of both rails at the specified load from the sign-off's voltage files, drawn with matplotlib from a
+# virtual environment in the build folder.
+IR_MAP_VENV := $(FLOW_BUILD)/venv
+IR_MAP_LABEL ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+IR_MAP_OUT ?= runs
+IR_MAP_LEFS := $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+
+$(IR_MAP_VENV)/matplotlib-3.9.2:
+	rm -rf $(IR_MAP_VENV)
+	python3 -m venv $(IR_MAP_VENV)
+	$(IR_MAP_VENV)/bin/pip install --quiet matplotlib==3.9.2 numpy==2.4.6
+	touch $@
+
 .PHONY: ir-maps picture-place picture-routed
-ir-maps:
-	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv 0.70 16.8 runs/ir_VDD.png
-	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 0.0 16.8 runs/ir_VSS.png
+ir-maps: $(IR_MAP_VENV)/matplotlib-3.9.2
+	mkdir -p $(IR_MAP_OUT)
+	$(IR_MAP_VENV)/bin/python scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv 0.70 $(FLOW_BUILD)/final.def \
+	  "$(IR_MAP_LABEL)" $(IR_MAP_OUT)/ir_VDD.png --lef $(IR_MAP_LEFS)
+	$(IR_MAP_VENV)/bin/python scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 0.0 $(FLOW_BUILD)/final.def \
+	  "$(IR_MAP_LABEL)" $(IR_MAP_OUT)/ir_VSS.png --lef $(IR_MAP_LEFS)
 
 # IR
 # The first run on the placed grid at the power-virus density, which sized M8 and M9.

@@ -18,6 +18,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # (11.2 mV) at clock cells.
 set density 1.5                            ;# W/mm2 over the core outside the SRAMs
 set sram_mw [dict create fakeram_256x128 2.0 fakeram7_64x256 2.0 fakeregfile_128x64 1.2]
+# IR_LOAD_SCALE multiplies the whole load, to show that the drop scales with it.
+set load_scale [expr {[info exists ::env(IR_LOAD_SCALE)] ? $::env(IR_LOAD_SCALE) : 1.0}]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set macro_area 0.0
@@ -31,12 +33,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set logic_watts [expr {$density * 1e-6 * ($core_area - $macro_area)}]
+set logic_watts [expr {$load_scale * $density * 1e-6 * ($core_area - $macro_area)}]
 set sram_watts 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    set watts [expr {[dict get $sram_mw [$master getName]] * 1e-3}]
+    set watts [expr {$load_scale * [dict get $sram_mw [$master getName]] * 1e-3}]
     set sram_watts [expr {$sram_watts + $watts}]
   } elseif {[$master getType] eq "CORE"} {
     set watts [expr {$logic_watts * [$master getWidth] * double([$master getHeight]) / $dbu / $dbu / $cell_area}]
