@@ -16,18 +16,31 @@ signoff:
 	bash scripts/signoff.sh
 
 # HAND-OFF
-# The views that chip integration takes, under the design's name.
+# The views that chip integration takes, under the design's name. The drop maps are drawn from the sign-off's
+# voltage files, and a build that has not run the sign-off gets them from a run of its IR check alone.
 HANDOFF := build/handoff
+HANDOFF_IR := $(if $(wildcard $(IR_DIR)/VDD.voltage.csv),$(IR_DIR),build/signoff/handoff/ir)
 .PHONY: handoff
-handoff: views
+handoff: views check-lef check-views $(HANDOFF_IR)/VDD.voltage.csv
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/rosalind_ilp.gds
 	cp $(FLOW_BUILD)/final.lef $(HANDOFF)/rosalind_ilp.lef
 	cp $(FLOW_BUILD)/final_slow.lib $(HANDOFF)/rosalind_ilp_slow.lib
 	cp $(FLOW_BUILD)/final_fast.lib $(HANDOFF)/rosalind_ilp_fast.lib
+	cp $(FLOW_BUILD)/final_slow_min.lib $(HANDOFF)/rosalind_ilp_slow_min.lib
+	cp $(FLOW_BUILD)/final_fast_min.lib $(HANDOFF)/rosalind_ilp_fast_min.lib
 	cp $(FLOW_BUILD)/final.v $(HANDOFF)/rosalind_ilp.v
 	cp $(FLOW_BUILD)/final.spef $(HANDOFF)/rosalind_ilp.spef
+	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF)/rosalind_ilp_scan_chains.txt
 	cp constraints/func.sdc constraints/shift.sdc flow/pin_order.txt $(HANDOFF)/
+	$(MAKE) ir-maps IR_DIR=$(HANDOFF_IR) IR_MAP_OUT=$(HANDOFF)
+	ls -l $(HANDOFF)
+
+build/signoff/handoff/ir/VDD.voltage.csv: $(FLOW_BUILD)/final.gds
+	mkdir -p $(HANDOFF)
+	set -o pipefail && signoff run signoff/rosalind_ilp.toml --only ir --out build/signoff/handoff 2>&1 | \
+	  tee $(HANDOFF)/ir_check.log
+	grep -q "^PASS  ir" $(HANDOFF)/ir_check.log || { rm -f $@; exit 1; }
 
 cases:
 	python3 model/gen_cases.py

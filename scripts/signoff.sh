@@ -28,5 +28,12 @@ step scan_shift make scan-shift
 step scan_shift_fails make scan-shift-fails
 step reset_check make reset-check
 step reset_check_fails make reset-check-fails
+step lef make check-lef
+step lef_fails make check-lef-fails
+step views make check-views
+step views_fails make check-views-fails
+
+# HAND-OFF
+step handoff make handoff
 
 summary
