@@ -310,88 +310,141 @@ Register ring
 
 The ring carries frames of three bytes on ``ring_in``, with ``ring_in_frame`` high for each byte of a frame and low for at least one cycle between frames. Byte 0 is the node address, byte 1 the command (bit 7 set for a write, bits 6:0 the register address) and byte 2 the data. The node passes every byte to ``ring_out`` and ``ring_out_frame`` two ``ring_clk`` cycles later. In a frame whose address is this node's (0x15), a write loads the data into the register and forwards the byte unchanged, and a read replaces byte 2 by the register's value. An unknown register address reads as 0 and ignores writes, and so do writes to ID and to the counters. A frame with fewer than three bytes is forwarded and has no effect. In a frame of more than three bytes the node acts on the first three and forwards the rest unchanged.
 
+A write takes the data byte into the ring register at the ``ring_clk`` edge that samples byte 2 of its frame. Fields written on the ring (0x01 to 0x04) act on the core only through a commit, in three steps:
+
+- A write to COMMIT copies registers 0x01 to 0x04 into the committed copy and starts its transfer to the core, which sets ``busy``.
+- The core loads the set when the transfer arrives and acknowledges it, which clears ``busy`` and sets ``loaded``. Software polls ``busy`` to see the commit complete.
+- The loaded set becomes active in the intra path at the next ``bpix_`` header with ``pic_start`` set, and in the motion unit at the next ``bmv_`` header with ``pic_start`` set. A set loaded in the same cycle as such a header applies to that picture. After a core reset, the first set loaded is active at once in both places.
+
+Unused bits read as 0 and ignore writes. Values outside a field's range give undefined output.
+
 .. list-table:: ring registers
    :header-rows: 1
 
    * - addr
-     - name
+     - register
+     - field
      - bits
      - reset
+     - access
      - meaning
+     - a write takes effect
    * - 0x00
      - ID
+     - id
      - 7:0
      - 0xA7
      - read only
+     - block identifier
+     - never
    * - 0x01
      - CTRL
-     - 0 deblock_en, 1 crop_en
-     - 0x03
-     - deblock_en clear: no edge is filtered; crop_en: apply CROP_BOTTOM
+     - deblock_en
+     - 0
+     - 1
+     - read, write
+     - 0: no edge is filtered
+     - at the picture start after a commit
+   * - 0x01
+     - CTRL
+     - crop_en
+     - 1
+     - 1
+     - read, write
+     - 1: CROP_BOTTOM is applied to ``pred_``
+     - at the picture start after a commit
    * - 0x02
      - WIDTH
+     - width
      - 7:0
-     - 120
+     - 120 (0x78)
+     - read, write
      - picture width in macroblocks, 1 to 120
+     - at the picture start after a commit
    * - 0x03
      - HEIGHT
+     - height
      - 7:0
-     - 68
+     - 68 (0x44)
+     - read, write
      - picture height in macroblocks, 1 to 68
+     - at the picture start after a commit
    * - 0x04
      - CROP_BOTTOM
+     - crop_bottom
      - 3:0
      - 8
+     - read, write
      - base luma lines cropped at the bottom, even, 0 to 14
+     - at the picture start after a commit
    * - 0x05
      - COMMIT
-     - 0 busy, 1 loaded
-     - 0x00
-     - a write of any value starts a commit; busy while a transfer to the core is in progress; loaded once the core has acknowledged one
-   * - 0x06
-     - MB_IN_LO
-     - 7:0
+     - busy
      - 0
-     - base macroblocks accepted on bpix\_, modulo 65536, low byte
-   * - 0x07
-     - MB_IN_HI
-     - 7:0
      - 0
-     - high byte
-   * - 0x08
-     - MB_OUT_LO
-     - 7:0
+     - read; a write of any value starts a commit
+     - a commit is in progress
+     - the commit starts at the write unless ``busy`` is set, when the write is ignored
+   * - 0x05
+     - COMMIT
+     - loaded
+     - 1
      - 0
-     - predicted macroblocks sent on pred\_, low byte
-   * - 0x09
-     - MB_OUT_HI
-     - 7:0
+     - read only
+     - the core has acknowledged a commit since the last ring reset
+     - never
+   * - 0x06, 0x07
+     - MB_IN_LO, MB_IN_HI
+     - mb_in
+     - 15:0
      - 0
-     - high byte
+     - read only
+     - base macroblocks accepted on ``bpix_``, modulo 65536, low byte at 0x06
+     - never
+   * - 0x08, 0x09
+     - MB_OUT_LO, MB_OUT_HI
+     - mb_out
+     - 15:0
+     - 0
+     - read only
+     - predicted macroblocks sent on ``pred_``, modulo 65536
+     - never
    * - 0x0A, 0x0B
      - MBB_INTAKE
+     - mbb_intake
      - 15:0
      - 0
+     - read only
      - macroblock buffer accesses by intake writes, modulo 65536, low byte first
+     - never
    * - 0x0C, 0x0D
      - MBB_FILTER
+     - mbb_filter
      - 15:0
      - 0
+     - read only
      - accesses by filter reads and writes
+     - never
    * - 0x0E, 0x0F
      - MBB_XFER
+     - mbb_xfer
      - 15:0
      - 0
+     - read only
      - accesses by row-buffer transfers
+     - never
    * - 0x10, 0x11
      - MBB_WINDOW
+     - mbb_window
      - 15:0
      - 0
+     - read only
      - accesses by upsampler window reads
+     - never
 
-Registers 0x01 to 0x04 are written on the ring and reach the core only through a commit. A commit copies them into the committed copy, which is sent to the core. The core loads the set when the transfer arrives and uses it from the next picture start. Registers 0x06 to 0x11 are the core's counters, copied to the ring side every 256 core cycles by the status transfer. They read zero, or the new counts, once the first status transfer after a core or ring reset has landed, within about 300 core cycles. A low and a high byte are not taken together, so a 16-bit count is read reliably only while its counter is still.
+Registers 0x06 to 0x11 are the core's counters, copied to the ring side every 256 core cycles by the status transfer. They read zero, or the new counts, once the first status transfer after a core or ring reset has landed, within about 300 core cycles. A low and a high byte are not taken together, so a 16-bit count is read reliably only while its counter is still.
 
-A write to registers 0x01 to 0x05 while a commit is busy is accepted into the ring register (0x01 to 0x04) or ignored (0x05), and does not change the transfer in progress.
+A write to registers 0x01 to 0x04 while a commit is busy is accepted into the ring register and does not change the transfer in progress.
 
 Resets
 ------
