@@ -27,6 +27,19 @@ set_clock_latency -source 0 [all_clocks]
 set_drive 0 [all_inputs]
 write_timing_model -library_name rosalind_ilp_$corner $::env(FLOW_BUILD)/final_$corner.lib
 
+# The model lists the supply terminals as plain inputs without arcs, which a chip netlist leaves unconnected. The
+# supplies are in the abstract, so both pins leave the view.
+set handle [open $::env(FLOW_BUILD)/final_$corner.lib]
+set model [read $handle]
+close $handle
+set supplies [regsub -all {\n    pin\("(VDD|VSS)"\) \{\n      direction : input;\n      capacitance : [0-9.]+;\n    \}} $model "" model]
+if {$supplies != 2} {
+  error "the model has $supplies of its two supply pins in the expected form"
+}
+set handle [open $::env(FLOW_BUILD)/final_$corner.lib w]
+puts -nonewline $handle $model
+close $handle
+
 # MIN VIEW
 # The model takes every clock-to-output arc from the latest arrival, so a chip's hold check would see the outputs
 # change late. The min view, read with -min for hold, lowers each output's arcs by the gap between its latest and

@@ -215,8 +215,6 @@ unset -nocomplain ::env(VIEWS_SIDE) ::env(VIEWS_CORNER)
 # of the extracted net, move the arrivals by up to 0.6 ps at 5 fF, so 2 ps allows for that and for nothing else.
 set tolerance 2.0
 
-# The model lists the block's supply terminals as plain inputs. They carry no arc and have no netlist port.
-set supplies {VDD VSS}
 set clocks {core_clk ring_clk}
 set resets {core_rst_n ring_rst_n}
 set groups {bpix bmv pred mreq mrsp ring scan resets}
@@ -242,17 +240,8 @@ foreach corner {slow fast} {
       fail "$corner $name is an $direction of the netlist but an [dict get $view_pins $name] of the view"
     }
   }
-  set supply_pins {}
   foreach name [dict keys $view_pins] {
-    if {[dict exists $flat $name]} continue
-    if {$name in $supplies} {
-      lappend supply_pins $name
-    } else {
-      fail "$corner $name is a view pin that the netlist lacks"
-    }
-  }
-  if {[llength $supply_pins]} {
-    puts "$corner: view pins [join $supply_pins { }] have no netlist port and are left out"
+    if {![dict exists $flat $name]} { fail "$corner $name is a view pin that the netlist lacks" }
   }
 
   # Ports by group
