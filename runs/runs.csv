@@ -17,3 +17,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014-clock-tree,global route,-0.2,-0.2,4.6,0,not routed,14535,new synthesis; chains stitched by leaf after the tree; gates at their registers; SRAM clocks by trial; 5312+1359 hold buffers against 9857+1196 with the old tree on the same netlist; skew 89.6 ps SS
 015-signoff,sign-off run,0.3,0,0.1,0,0 judged (103 of 512 windows),14545,new synthesis and tree from a clean folder; before the ECO -24.3 setup and -4.0 hold; 169 SLVT and 34 RVT swaps; rtl passes; clock-pin slew at TT 83.5 ps at 18 pins fails; IR VDD 7.89 VSS 8.67 mV
 016-clock-leaves,sign-off run,2.9,0,4.3,0,0 judged (103 of 512 windows),14653,leaves at their sinks and global-route margins of 20 ps setup and 10 ps hold; before the ECO -1.2 setup and -2.4 hold; 11 SLVT and 6 RVT swaps; clock-pin slew at TT 47.8 ps; SIGNOFF PASS and own checks pass
+017-grid-changes,global route (grid comparison),20.1,0,8.5,0,not routed,14643,grid before the IR changes (12.5 um M8 and M9 pitch; 6 x 3 bumps; SRAM halo) against the release grid on one netlist; same setup after repair; hold at FF 9.6 against 8.5; M4 to M7 resources within 0.01%; flat-load VDD at clock gates 14.44 against 3.89 mV
+018-release,sign-off run (release),2.9,0,4.3,0,0 judged (103 of 512 windows),14653,clean rebuild of the release commit reproduces run 016; SIGNOFF PASS; 15 of 15 own and hand-off steps; IR at 1.25 times the load 9.84 and 10.88 mV; views within 0.6 ps of the netlist
