@@ -8,21 +8,147 @@ Outline and pins
 
 The block is a 2:1 rectangle with its long edge to the south. The outline was derived from the synthesized netlist at 53% utilization and fixed at RTL freeze. The die is 314.82 x 157.41 um, with the core 2.16 um inside it on every side (310.50 x 153.09 um, 567 rows). The frozen netlist fills 52.9% of the core with its cells and macros at the floorplan.
 
-Every bus pin is on the south edge, in the order of ``flow/pin_order.txt``, which is the pin order handed to the neighbours: from west to east the base motion, motion request and response, base samples, ``core_clk`` and ``core_rst_n``, then the predicted samples, each bus with bit 0 to the west. South pins are on M5. The ring, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the west edge, centred, on M4.
+Every bus pin is on the south edge on M5, in the neighbours' port order as the interface note gives it, with bit 0 of each bus to the west. The ring, ``ring_clk``, ``ring_rst_n`` and the scan ports are on the west edge on M4, bit 0 to the south. ``flow/pin_order.txt`` is the same order in the form the floorplan reads. The positions below are pin centres from the die's lower-left corner in the final layout of release 1.0 (runs/018-release.rst). South pins alternate between 0.528 and 0.576 um steps, and west pins are 0.96 um apart.
 
-Signals use M1 to M7. M8 and M9 carry power only, so the chip may route over the block on M8 and above only where it keeps clear of the block's straps.
+.. list-table:: south edge, west to east
+   :header-rows: 1
+
+   * - port
+     - bits
+     - first pin x (um)
+     - last pin x (um)
+   * - bmv_valid, bmv_ready, bmv_first
+     - 1 each
+     - 5.004
+     - 6.108
+   * - bmv_data[0] to [63]
+     - 64
+     - 6.636
+     - 41.100
+   * - mreq_valid, mreq_ready
+     - 1 each
+     - 41.676
+     - 42.204
+   * - mreq_data[0] to [31]
+     - 32
+     - 42.780
+     - 59.724
+   * - mrsp_valid
+     - 1
+     - 60.252
+     - 60.252
+   * - mrsp_data[0] to [63]
+     - 64
+     - 60.828
+     - 95.292
+   * - bpix_valid, bpix_ready, bpix_first
+     - 1 each
+     - 95.868
+     - 96.924
+   * - bpix_data[0] to [127]
+     - 128
+     - 97.500
+     - 167.004
+   * - core_clk, core_rst_n
+     - 1 each
+     - 167.532
+     - 168.060
+   * - pred_valid, pred_ready, pred_first
+     - 1 each
+     - 168.636
+     - 169.740
+   * - pred_data[0] to [255]
+     - 256
+     - 170.268
+     - 309.804
+
+.. list-table:: west edge, south to north
+   :header-rows: 1
+
+   * - port
+     - bits
+     - first pin y (um)
+     - last pin y (um)
+   * - ring_clk, ring_rst_n
+     - 1 each
+     - 53.244
+     - 54.204
+   * - ring_in[0] to [7], ring_in_frame
+     - 9
+     - 55.164
+     - 62.844
+   * - ring_out[0] to [7], ring_out_frame
+     - 9
+     - 63.804
+     - 71.484
+   * - scan_en, scan_mode
+     - 1 each
+     - 72.444
+     - 73.404
+   * - scan_in[0] to [15]
+     - 16
+     - 74.364
+     - 88.764
+   * - scan_out[0] to [15]
+     - 16
+     - 89.724
+     - 104.124
+
+Routing over the block
+----------------------
+
+Signals use M1 to M7 inside the block, and the abstract blocks those layers over the whole outline. M8 and M9 carry only the block's supply straps, 1.6 um wide, a VDD and VSS pair every 6.25 um with 1.525 um between straps. The abstract gives every M8 and M9 strap as a port of its rail and no other shape on those layers. The chip may route on M8 and M9 over the block only in the gaps between the straps and clear of the bump pads.
 
 Power
 -----
 
-The block has one supply, VDD and VSS. Its grid ends in M9 straps of 1.6 um, a VDD and VSS pair every 6.25 um, under a checkerboard of 16 um bumps at a 50 um pitch centred on the die. Bump centres lie at x = 7.41 + 50i um (i = 0 to 6) and y = 3.71 + 50j um (j = 0 to 3) from the die's lower-left corner, VDD where i + j is even, so the outer pads straddle the block's edge. The bump array must be the chip's, at the same pitch and phase. With the 7 x 4 array, static drop under the power-virus run is 7.87 mV on VDD and 8.70 mV on VSS in the signed-off run (runs/016-clock-leaves.rst), and the same at the worst clock cells, against the 16.8 mV per rail and 11.2 mV at clock cells that the specification allows at the unscaled load. The earlier 6 x 3 array dropped 13.2 mV on VDD (runs/010-signoff.rst). The specification's 3% is the block's whole share. A chip-level grid that adds drop above M9 must take it from that share.
+The block has one supply, VDD and VSS, and no other supply pins. It is fed from the bumps through its own M9 straps. The bumps are a checkerboard of 16 um pads at a 50 um pitch, centred on the die. Bump centres lie at x = 7.41 + 50i um (i = 0 to 6) and y = 3.705 + 50j um (j = 0 to 3) from the die's lower-left corner, VDD where i + j is even, so the outer pads straddle the block's edge. The chip's bump array must have this pitch and phase over the block, since every feed point of the grid lies under one of these pads.
+
+Under the power-virus run at TT, 0.70 V, the block draws 63.8 mW: 20.9 mW in the SRAMs, whose specified macro power is 19.6 mW, 13.8 mW in the clock network and the rest in the logic (runs/018-release.rst). Static drop from the bump pads to the cells is given below at the specification's load, 1.25 times the power-virus load. Static drop is linear in the load, so these are the sign-off's drops at the unscaled load times 1.25.
+
+.. list-table:: static drop at 1.25 times the power-virus load, runs/018-release.rst
+   :header-rows: 1
+
+   * - rail
+     - worst cell
+     - worst clock buffer or gate
+     - specification
+     - left for the chip, bump to block
+   * - VDD
+     - 9.84 mV
+     - 9.84 mV
+     - 21 mV, 14 mV at clock cells
+     - 4.1 mV
+   * - VSS
+     - 10.88 mV
+     - 10.88 mV
+     - 21 mV, 14 mV at clock cells
+     - 3.1 mV
+
+The specification's limits cover the whole path from the bump to the cell, so any drop that the chip adds in its bumps and package must fit in the last column. The worst point of each rail is a clock cell, so the clock-cell limit is the one that binds. The maps ``ir_VDD.png`` and ``ir_VSS.png`` in the hand-off show both rails with the pads and SRAMs. The SRAMs are analysed at the specification's 2.0 mW per 256x128 and 64x256 and 1.2 mW per 128x64, spread over each footprint.
 
 Clocks and resets
 -----------------
 
-``core_clk`` is 909 ps in the functional mode. ``ring_clk`` is 10 ns and has no phase relation to it. Both resets are asynchronous at the pins and are synchronized inside, so neither needs timing at the chip beyond its 410 ps input budget.
+``core_clk`` is 909 ps in the functional mode. ``ring_clk`` is 10 ns and has no phase relation to it. In the shift mode both run at 100 MHz. The block has its own clock trees, and the chip's tree ends at the clock pins. The insertion delay below is the mean clock arrival at the block's port registers, counted from the clock pin, which the chip's tree should balance against.
 
-Port budgets are counted from the mean clock arrival at the block's port registers.
+.. list-table:: clock insertion delay at the port registers, runs/018-release.rst
+   :header-rows: 1
+
+   * - clock
+     - SS, 0.63 V, 100 C
+     - TT, 0.70 V
+     - FF
+   * - core_clk
+     - 338 ps
+     - 259 ps
+     - 216 ps
+   * - ring_clk
+     - 114 ps
+     - 86 ps
+     - 71 ps
+
+The port budgets are counted from that mean arrival, so a path from a neighbour's flop to the block's port register meets the budget when the neighbour's launch and the block's capture clocks arrive together. The spread of arrival over the port registers is at most 35.5 ps, within the 5% of the period that the specification allows.
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +172,34 @@ Port budgets are counted from the mean clock arrival at the block's port registe
      - 410 ps
      - 410 ps
 
+Both resets are active low. Each pin is sampled by a two-flop synchronizer in its own domain, so a reset takes effect two edges of its clock after the pin falls and ends two edges after it rises. Its clock must run during the reset, and a reset pulse must span at least three rising edges of that clock to be seen. The two resets are independent and may be released in either order. After a core reset the block holds its input readies low until it has loaded a configuration from the ring side, which it requests by itself, so the ring need not be written again. The interface note gives what each reset clears.
+
 Test
 ----
 
-``scan_en`` and ``scan_mode`` are both 0 in the functional mode and both 1 in the shift mode, where both clocks run at 100 MHz. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``. The scan flops have only an inverted output, so a chain with an odd number of flops returns its data inverted. The chain lengths and inversions are written by the flow into ``build/flow/scan_chains.txt``.
+``scan_en`` and ``scan_mode`` are both 0 in the functional mode and both 1 in the shift mode. Capture runs in the functional mode's timing with ``scan_en`` low. The clock gates take their test enable from ``scan_en``, so every gate is open while shifting. No flop has an asynchronous reset, so ``scan_mode`` selects nothing inside the block and is kept for the tester.
+
+The block has 16 chains. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``. Every scan flop drives the next one from its inverted output, so a chain with an odd number of flops returns its data inverted at ``scan_out``. The hand-off's ``rosalind_ilp_scan_chains.txt`` lists every flop of every chain in shift order.
+
+.. list-table:: scan chains of release 1.0
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - scan_out against scan_in
+   * - 0, 7
+     - core_clk
+     - 1,197 each
+     - inverted
+   * - 1 to 6, 8 to 14
+     - core_clk
+     - 1,198 each
+     - true
+   * - 15
+     - ring_clk
+     - 204
+     - true
 
 Register ring
 -------------
@@ -59,7 +209,7 @@ The ring node answers to address 0x15. Its register map is in the interface note
 Hand-off views
 --------------
 
-``make handoff`` builds the design to GDS and collects the views in ``build/handoff/``.
+``make handoff`` builds the design to GDS and collects the views in ``build/handoff/``. It also reads the abstract back against the layout (``make check-lef``) and compares the timing views with the block's own timing (``make check-views``).
 
 .. list-table::
    :header-rows: 1
@@ -69,16 +219,26 @@ Hand-off views
    * - rosalind_ilp.gds
      - layout, with the fakeram and fakeregfile cells empty as the kit ships them
    * - rosalind_ilp.lef
-     - abstract, pins and obstructions on M1 to M9
+     - abstract: signal pins on M4 and M5, obstructions on M1 to M7, VDD and VSS ports on every M8 and M9 strap
    * - rosalind_ilp_slow.lib, rosalind_ilp_fast.lib
-     - timing views at SS and FF, each written with only its own corner loaded, without source latency or input drivers
+     - timing views at SS and FF for max analysis, each written with only its own corner loaded, without source latency or input drivers
+   * - rosalind_ilp_slow_min.lib, rosalind_ilp_fast_min.lib
+     - the same views for min analysis, with the clock-to-output arcs at the outputs' earliest arrival
    * - rosalind_ilp.v
      - netlist without fillers and taps
    * - rosalind_ilp.spef
-     - parasitics extracted from the final layout
+     - parasitics extracted from the final layout, for both corners
    * - func.sdc, shift.sdc
      - constraints of the functional and shift modes
    * - pin_order.txt
      - the south and west pin order
+   * - rosalind_ilp_scan_chains.txt
+     - every chain's flops in shift order
+   * - ir_VDD.png, ir_VSS.png
+     - static drop maps at 1.25 times the power-virus load
 
-The timing views rest on the fakeram Liberty, which has a typical view only, and are estimates where an SRAM is on the path.
+Each corner's two views are read together, ``read_liberty -max`` for the view and ``read_liberty -min`` for its min view. The timing model takes every clock-to-output arc from the latest arrival at the output, which would make a chip's hold check on paths from the block's outputs optimistic by up to 10.1 ps at FF and 18.6 ps at SS. The min view lowers each output's arcs by that gap, measured at 5 fF. ``make check-views`` times every port of the final netlist with its parasitics and of the views in a wrapper, under the same clocks, budgets and loads, and the views agree with the netlist within 0.6 ps for setup and hold at both corners.
+
+The views carry no derates, so a chip's own OCV applies to whole arcs, the block's clock tree included. They have no supply pins, which are in the abstract. The 23 ``mrsp_data`` bits that are always zero (bits 0, 15 and 43 to 63) are driven by tie cells and have no arc, and ``scan_en`` and ``scan_mode`` have none in the functional mode.
+
+The kit has one extraction rule set, so one SPEF serves both timing corners. The timing views rest on the fakeram Liberty, which has a typical view only, and are estimates where an SRAM is on the path. The SDC files source the sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which a chip flow without it must replace by the insertion delays above.

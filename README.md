@@ -4,59 +4,89 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 ![Routed rosalind_ilp: SRAMs along the north edge, bus pins on the south edge, ring and scan pins on the west edge](runs/routed.png)
 
-The design is signed off: one `make signoff` (runs/016-clock-leaves.rst) gave SIGNOFF PASS on `rosalind_ilp`
-with every check of the sign-off passing, and the project's own checks (floorplan, clock-cell IR, scan shift
-through every chain, four-state reset) passed. The release bars (`signoff run --release`) pass on the same build. The RTL is frozen (see below), and
-the flow runs from synthesis to a routed, filled GDS and the hand-off views. `signoff/pending` is empty.
+## Release 1.0
+
+Release 1.0 is commit 45fbcf4, and it is signed off. Its build started from an empty folder: a clean checkout of
+commit 5d6e7c0, whose flow stages the release commit leaves unchanged, built synthesis to GDS, and the release
+commit then rewrote the timing views and the abstract. On that build `make signoff` gave
+`SIGNOFF PASS rosalind_ilp: 27 passed`, and all 15 steps of `scripts/signoff.sh` passed: the build, the sign-off,
+the floorplan, clock-IR, scan shift and reset checks, the two hand-off checks, a run of each of these six checks on
+its broken input, which must fail, and `make handoff`. `signoff run signoff/rosalind_ilp.toml --release` on the same build gave
+`SIGNOFF PASS rosalind_ilp: 28 passed`, its record check included (runs/018-release.rst). The lock check was not
+applicable in that checkout, which lies outside the project's folder, and `signoff lock` in the project's own
+checkout gives `LOCK PASS`. `signoff/pending` is empty. The rebuild gave the same DEF and netlist as run 016, and
+KLayout finds the two GDS files identical, so the flow repeats exactly at 8 threads. `make handoff` builds the views
+that doc/integration.rst describes.
 
 ## Targets and results
 
+The figures come from the release run (runs/018-release.rst), which rebuilt the RTL of commit 9cf11a4 with the
+flow of commit 45fbcf4 from synthesis to GDS in a clean folder. Figures that involve an SRAM's timing or
+power rest on the kit's typical-only fakeram Liberty and the specification's macro power, and are estimates.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | runs/016-clock-leaves.rst |
-| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | runs/016-clock-leaves.rst |
-| slew | 320 ps (Liberty) | 0 pins over at every corner | runs/016-clock-leaves.rst |
-| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | runs/016-clock-leaves.rst |
-| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | runs/016-clock-leaves.rst |
-| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | runs/016-clock-leaves.rst |
-| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | runs/016-clock-leaves.rst |
-| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/016-clock-leaves.rst |
-| static IR per rail, power virus | 2.4% (16.8 mV) at the unscaled load | VDD 7.87 mV (1.12%), VSS 8.70 mV (1.24%), estimate | runs/016-clock-leaves.rst, maps runs/ir_VDD.png and runs/ir_VSS.png |
-| static IR at clock cells | 1.6% (11.2 mV) | VDD 7.87 mV, VSS 8.70 mV | runs/016-clock-leaves.rst |
-| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | runs/016-clock-leaves.rst |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | runs/018-release.rst |
+| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | runs/018-release.rst |
+| slew | 320 ps (Liberty) | 0 pins over at every corner | runs/018-release.rst |
+| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | runs/018-release.rst |
+| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | runs/018-release.rst |
+| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | runs/018-release.rst |
+| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | runs/018-release.rst |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/018-release.rst |
+| static IR per rail, TT 0.70 V, 1.25 times the power-virus load | 3% (21 mV) | VDD 9.84 mV, VSS 10.88 mV, estimate | runs/018-release.rst, maps runs/ir_VDD.png and runs/ir_VSS.png |
+| static IR at clock buffers and gates, same load | 2% (14 mV) | VDD 9.84 mV, VSS 10.88 mV | runs/018-release.rst |
+| the same at the unscaled load, as the sign-off checks it | 2.4% (16.8 mV) per rail | VDD 7.87 mV, VSS 8.70 mV, at clock cells the same | runs/018-release.rst |
+| no timing lost to the grid changes | none | none at global route: the same setup, hold, cells and M4 to M7 track use with the grid before its IR changes | runs/017-grid-changes.rst |
+| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | runs/018-release.rst |
 | sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | bench run sustained |
 | macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
 | motion response | exactly 5 cycles | 5 cycles, checked on every response | bench runs motion, power_virus |
-| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | runs/016-clock-leaves.rst |
-| standard-cell area | about 8,000 um2 | 14,653 um2 | runs/016-clock-leaves.rst |
+| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | runs/018-release.rst |
+| standard-cell area | about 8,000 um2 | 14,653 um2 | runs/018-release.rst |
 | outline | 2:1 at 53% utilization | 314.82 x 157.41 um die, 53.75% at the floorplan | runs/012-rtl-proof.rst |
-| SLVT share | at most 25% of cells | 10.2% | runs/016-clock-leaves.rst |
-| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | runs/016-clock-leaves.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | runs/016-clock-leaves.rst |
-| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | runs/016-clock-leaves.rst |
-| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist, chains ordered by leaf | runs/016-clock-leaves.rst |
-| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | runs/016-clock-leaves.rst |
+| SLVT share | at most 25% of cells | 10.2% | runs/018-release.rst |
+| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | runs/018-release.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | runs/018-release.rst |
+| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | runs/018-release.rst |
+| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist | runs/018-release.rst |
+| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | runs/018-release.rst |
+| timing views against the block's own timing | not specified | every port within 0.6 ps for setup and hold at SS and FF | runs/018-release.rst |
+| abstract against the layout | not specified | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | runs/018-release.rst |
 
-The figures come from the RTL of commit 9cf11a4 and the flow scripts of commit 3afa2ce. Figures that involve an SRAM's timing or power rest on the kit's typical-only
-fakeram Liberty and the specification's macro power, and are estimates.
+## Closed and open
 
-## RTL freeze
+Closed in this release: the function (bench, coverage, mutants, equivalence, the register proof), timing at both
+corners in both modes, slew, port skew, placement, routing, DRC and LVS, static IR at the specified load on both
+rails and at every clock cell, the power grid without timing cost, the scan chains and the reset behaviour, and the
+hand-off views with their checks.
 
-The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core height of 567 rows (`frozen_core_height` in `flow/settings.tcl`). The die is 314.82 x 157.41 um and the core 310.50 x 153.09 um, which the netlist at RTL freeze filled to 52.87% with its cells and the 11 SRAMs at the floorplan. The synthesis that keeps every register's RTL name fills it to 53.75%. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
+Open, each with its figure:
+
+- DRC ran on 103 of the die's 512 windows, as in every sign-off run, so 409 windows are not checked by the deck.
+- The next states of 10 of 18,478 registers rest on 64 random runs of 20,000 cycles, not on a full proof.
+- The clock gates lead their registers by about 88 ps at SS, and 4,264 of 18,156 scan links cross clock leaves,
+  because chains keep their band membership. Timing closes with both, at the cost of hold buffers.
+- The ECO stage repairs by Vt swaps only. ECO insertion with incremental routing was not tried, since run 009's
+  attempt made the router rework the whole die.
+- The grid comparison stops at global route. The earlier grid was not routed or signed off.
+- The min views lower each output's arcs by a gap measured at 5 fF and ideal input transitions, and the views were
+  compared with the netlist at that load only. They were read back with OpenSTA and OpenROAD, and no other tool.
+- Surviving mutants, each with its reason. Default draw: the load condition of the motion write buffer's done
+  registers (`rtl/ilp_mot_write.sv`), shown equivalent by a SymbiYosys proof with every input of the module free.
+  Seed 2: a bit of the row-buffer store count in `ilp_dbf_filter`, shown equivalent by ABC's `dprove` on a miter
+  of the module; and the acknowledge condition in `ilp_ring_receive`, which captures the status copy one ring cycle
+  later. The specification does not fix the phase of the 256-cycle status transfer, so no test from the
+  specification can see that cycle. The slot-taken term of `next_ready` is caught by the stall run.
 
 ## Deviations from the plan
 
 - The upsampler's bottom border repeats the macroblock's last row, so enhancement luma rows 23 to 31 and chroma rows 13 to 15 of every macroblock above the last row differ from whole-picture resampling (design review R1). The specification states this as the block's output, and `python3 model/ilp_model.py r1 CASE` counts the differing samples.
 - The requirements estimated about 48,000 placed cells. The specification's planned size is the frozen netlist's (96,000 in the limits): 90,122 cells after synthesis and 100,157 at global route. The deblocking filter keeps its working macroblock in 3,072 flops and the upsampler's vertical window is 3,360 flops, so the flop count is 18,172 against the 11,000 of the estimate, and scan, hold buffers and per-word array reads come on top. LANES is 16, the only value the upsampler supports: 32 output columns do not split into 12 or 24 lanes without a third step a row, which at 12 lanes would take 144 cycles a macroblock against the 140 allowed. The design neither pads nor cuts function to meet a cell count.
 
-## Open
+## RTL freeze
 
-- The clock gates still lead their registers by about 88 ps at SS, and chains keep their band membership, so 4,264
-  of 18,156 scan links cross clock leaves (runs/016-clock-leaves.rst).
-- The ECO stage repairs by Vt swaps only, since inserting cells made the router rework the whole die (run 009).
-  Global route now repairs with 20 ps of setup and 10 ps of hold margin, so the routed database came within 2.4 ps
-  of the limits and needed 17 swaps. ECO insertion with incremental routing was not tried.
-- Surviving mutants, each with its reason. Default draw: the load condition of the motion write buffer's done registers (`rtl/ilp_mot_write.sv`), shown equivalent by a SymbiYosys proof with every input of the module free. Seed 2: a bit of the row-buffer store count in `ilp_dbf_filter`, shown equivalent by ABC's `dprove` on a miter of the module; and the acknowledge condition in `ilp_ring_receive`, which captures the status copy one ring cycle later. The specification does not fix the phase of the 256-cycle status transfer, so no test from the specification can see that cycle. The slot-taken term of `next_ready` is caught by the stall run.
+The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core height of 567 rows (`frozen_core_height` in `flow/settings.tcl`). The die is 314.82 x 157.41 um and the core 310.50 x 153.09 um, which the netlist at RTL freeze filled to 52.87% with its cells and the 11 SRAMs at the floorplan. The synthesis that keeps every register's RTL name fills it to 53.75%. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Layout of the repository
 
@@ -75,13 +105,13 @@ The RTL is frozen at commit 9cf11a4. The outline is fixed with it at a core heig
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts with Yosys and OpenROAD, Verilator, Icarus Verilog and Python 3. Only SIGNOFF PASS from `signoff run signoff/rosalind_ilp.toml` signs the block off.
+The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD-flow-scripts with Yosys, OpenROAD and OpenSTA, Verilator, Icarus Verilog and Python 3. The drop maps use matplotlib 3.9.2 from PyPI, which `make ir-maps` installs into a virtual environment in the build folder. Only SIGNOFF PASS from `signoff run signoff/rosalind_ilp.toml` signs the block off.
 
 ## Commands
 
 - `make ci` is the test command: model self-test, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its broken case, and `signoff run --early` on the placed database.
 - `make place`, `make cts`, `make global-route` and `make route` run the flow into `build/flow/` up to detailed placement, the clock tree, global route with repair, and detailed route. `make eco` extracts the routed database and repairs what it misses by Vt swaps, which keep every wire, `make final` writes the final database, DEF, netlist and reports, and `make gds` streams the GDS.
-- `make handoff` collects the GDS, LEF, Liberty at both corners, netlist, SPEF, SDC and pin order in `build/handoff/`.
-- `make signoff` builds all of that and runs `signoff run signoff/rosalind_ilp.toml` and the project's own checks: the floorplan check on the final database (utilization, outline, macros, pins, layers, chains, SLVT share), drop at every clock buffer and gate from the sign-off's voltage files (`make clock-ir`), a gate-level scan shift through every chain (`make scan-shift`) and a four-state reset check in Icarus (`make reset-check`). Each own check has a `-fails` target that runs it on a broken input and passes only when the check fails. The detailed router needs about 39 GB at 8 threads.
-- `make ir-maps` draws both rails' drop maps from the sign-off's voltage files, `make picture-place` and `make picture-routed` draw the layout.
+- `make handoff` collects the GDS, LEF, the timing views at both corners with their min views, netlist, SPEF, SDC, pin order, scan chains and both drop maps in `build/handoff/` (doc/integration.rst lists them). It first reads the LEF back against the layout (`make check-lef`) and times the views against the final netlist (`make check-views`). Without a full sign-off run it gets the voltage files from `signoff run --only ir`.
+- `make signoff` builds all of that and runs `signoff run signoff/rosalind_ilp.toml` and the project's own checks: the floorplan check on the final database (utilization, outline, macros, pins, layers, chains, SLVT share), drop on both rails and at every clock buffer and gate from the sign-off's voltage files, at the analysed load and at 1.25 times it (`make clock-ir`), a gate-level scan shift through every chain (`make scan-shift`), a four-state reset check in Icarus (`make reset-check`), and the two hand-off checks, then `make handoff`. Each own check has a `-fails` target that runs it on a broken input and passes only when the check fails. The detailed router needs about 39 GB at 8 threads.
+- `make ir-maps` draws both rails' drop maps at the specified load from the sign-off's voltage files (`IR_MAP_LABEL` names the run in the title), `IR_LOAD_SCALE=1.25 make ir` solves the placed grid at a flat load, and `make picture-place` and `make picture-routed` draw the layout.
 - `make cases` regenerates `tests/cases/` from the model.
