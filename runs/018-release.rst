@@ -112,6 +112,11 @@ func.sdc's BUFx4 input driver, which ``set_drive 0`` does not remove (up to 25 p
 the clock-to-output arcs came from the latest arrival only (output hold up to 18.4 ps optimistic at SS and 9.8 ps at
 FF). The views stage now reads the SDC without the driving cell and writes the min views.
 
+``make handoff`` was also run on the release build as a checkout without a full sign-off run would run it, with
+the sign-off's voltage files hidden (``IR_DIR`` pointed at an empty path). It ran the sign-off's IR check alone
+(``PASS  ir  2 of 2 items passed``, 11 min in all) and drew maps with the same worst drops, 9.84 mV on VDD and
+10.88 mV on VSS at 1.25 times the load.
+
 Not checked
 -----------
 
