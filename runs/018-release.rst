@@ -121,7 +121,9 @@ Not checked
 -----------
 
 - The deck ran on 103 of the die's 512 windows, as in every sign-off run so far. The markers of the 18 rules that
-  stock blocks break too are not judged.
+  stock blocks break too are not judged. Three more draws on the same GDS, ``signoff run --only drc --seed N`` with
+  N = 11, 12 and 13, each with its own output folder, passed on 103 windows each (895 to 935 s). The four draws
+  cover at most 412 of the 512 windows, fewer where they overlap, and the overlap was not counted.
 - The next states of 10 of 18,478 registers rest on 64 random runs of 20,000 cycles, not on a full proof.
 - SRAM timing and power rest on the kit's typical-only fakeram views and the specification's macro power, so IR,
   power and any timing through an SRAM are estimates.

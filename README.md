@@ -63,7 +63,8 @@ hand-off views with their checks.
 
 Open, each with its figure:
 
-- DRC ran on 103 of the die's 512 windows, as in every sign-off run, so 409 windows are not checked by the deck.
+- DRC ran on 103 of the die's 512 windows in the sign-off. Three more draws of 103 windows (`--seed` 11, 12 and 13)
+  passed too, so at most 412 windows have been checked and at least 100 have not.
 - The next states of 10 of 18,478 registers rest on 64 random runs of 20,000 cycles, not on a full proof.
 - The clock gates lead their registers by about 88 ps at SS, and 4,264 of 18,156 scan links cross clock leaves,
   because chains keep their band membership. Timing closes with both, at the cost of hold buffers.
