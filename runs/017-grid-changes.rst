@@ -8,7 +8,7 @@ derived.
 Changes made for IR
 -------------------
 
-The grid was sized for IR twice, and no strap or via has been added over a hot spot on M1 to M7:
+Three choices of the grid were made for IR, and no strap or via has been added over a hot spot on M1 to M7:
 
 - M8 and M9 straps at a 6.25 um pair pitch, against 12.5 um (run 002, before RTL freeze).
 - The bump array of 7 x 4 pads with the outer pads over the block's edge, against 6 x 3 pads inside the die
@@ -21,12 +21,13 @@ The M5, M6 and M7 straps are those of the first grid and have not changed since.
 Method
 ------
 
-Two copies of the release commit's checkout were built from synthesis to global route, each at 8 threads:
+Two copies of commit 5d6e7c0, whose flow stages the release commit leaves unchanged, were built from synthesis
+to global route, each at 8 threads:
 
 - Grid A: M8 and M9 straps every 12.5 um and the 6 x 3 array inside the die, with the flow otherwise unchanged.
 - Grid C: grid A with the SRAM halo on every side, which is the grid before all three changes.
 
-Grid B is the release run's own build of the same commit (run 018), which has all three changes. The three
+Grid B is the release run's own build (run 018), which has all three changes. The three
 synthesized netlists are the same but for the source paths in their attributes, and detailed placement ends at the
 same 620,417.8 um of HPWL in all three. The drop at the flat load is the project's own solve of the placed grid
 (``make ir``, 1.5 W/mm2 over the logic and each SRAM at its specified power, before the clock tree, so the clock
