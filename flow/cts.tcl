@@ -8,25 +8,107 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# CLOCK GATES
-# Each clock gate moves to the centroid of the registers it drives before the tree. Its own tree then starts among
-# its registers, and the gate is not clocked far ahead of them.
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+# LEAF CLOCK GATES
+# Every clock gate is cloned until each copy drives one leaf of at most leaf_size registers, found by halving the
+# gate's registers along the longer side of their bounding box. Each copy sits at the centre of its leaf and drives
+# the registers without a buffer, so a gate leads its registers only by its own delay. The tree builder then
+# balances the gates' clock pins as the leaves of one tree.
+# Twenty clock pins and their wire load a leaf with 15 to 20 fF, which an LVT ICGx4 drives in about 45 ps at SS with
+# a transition near 70 ps (about 47 ps at TT). A leaf wider than 30 um in x plus y is halved too: without that bound
+# the far registers of spread gates saw up to 232 ps of slew at the tree stage.
+set leaf_size 20
+set leaf_span [expr {30 * [$block getDbUnitsPerMicron]}]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set leaf_buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+
+proc split_leaves {iterms size span} {
+  set points [lmap iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    list $x $y $iterm
+  }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && $width + $height <= $span} { return [list $iterms] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_leaves [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_leaves [lrange $sorted $half end] $size $span]]
+}
+
+proc place_at_centre {inst iterms} {
   set xs {}
   set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
-  if {![llength $xs]} continue
   set master [$inst getMaster]
   $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+
+proc register_clock_pins {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }
+}
+
+# A new leaf net from the driver's output to the leaf's clock pins, with the driver at their centre
+proc drive_leaf {driver output name iterms} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm $output] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_at_centre $driver $iterms
+}
+
+set gates [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+set gate_copies 0
+foreach gate $gates {
+  set leaves [split_leaves [register_clock_pins [[$gate findITerm GCLK] getNet]] $leaf_size $leaf_span]
+  $gate swapMaster $gate_master
+  place_at_centre $gate [lindex $leaves 0]
+  set index 0
+  foreach leaf [lrange $leaves 1 end] {
+    incr index
+    set name "[$gate getName]_leaf$index"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    drive_leaf $copy GCLK $name $leaf
+    incr gate_copies
+  }
+}
+puts "CTS [llength $gates] clock gates, $gate_copies copies added"
+
+# UNGATED LEAVES
+# Registers clocked straight from a clock port are grouped the same way, and each leaf gets a buffer whose delay
+# matches a leaf gate's, so that they arrive with the gated registers.
+set leaf_buffers 0
+foreach port {core_clk ring_clk} {
+  set root [[$block findBTerm $port] getNet]
+  foreach leaf [split_leaves [register_clock_pins $root] $leaf_size $leaf_span] {
+    set name "${port}_leaf$leaf_buffers"
+    set buffer [odb::dbInst_create $block $leaf_buffer_master $name]
+    [$buffer findITerm A] connect $root
+    drive_leaf $buffer Y $name $leaf
+    incr leaf_buffers
+  }
+}
+puts "CTS $leaf_buffers leaf buffers for ungated registers"
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -43,21 +125,24 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# The tree builder finds no layout for its dummy load cell (CTS-0118), so it builds without dummy loads.
+# The tree is built on the port nets alone, so the leaves stay as they were made above. Its sinks are about 1,400
+# gate and leaf buffer inputs of 0.6 to 2.1 fF. A cluster buffer drives at most six of them within 30 um: with ten
+# within 50 um, the gates' clock pins spread over 52 ps at SS. The trunk keeps the SLVT buffers of the earlier tree,
+# which hold the insertion delay down for about 300 cells. The tree builder finds no layout for its dummy load cell
+# (CTS-0118), so it builds without dummy loads.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+clock_tree_synthesis -clk_nets {core_clk ring_clk} -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 30 -repair_clock_nets -dont_use_dummy_load
 
 # Port budgets count from the registers' mean clock arrival, so the constraints are read again on the built tree.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# CLOCK LEAVES
-# The tree builder leaves some leaf buffers of the gated trees 55 to 72 um from their registers, and hangs a few
-# registers on nets that also drive clock buffers. Those clock pins saw 62 to 88 ps of slew after extraction against
-# the 60 ps limit (run 015). A register on such a net moves to the nearest leaf net below it, which is behind the
-# same gate, and each leaf buffer then moves to the middle of its sinks' bounding box.
+# CLUSTER BUFFERS
+# The tree builder can leave a cluster buffer tens of microns from its sinks, which raised the clock slew past the
+# limit in run 015. Each buffer that drives no other clock buffer moves to the middle of its sinks' bounding box.
 proc clock_buffer_outputs {net} {
   set outputs {}
   foreach iterm [$net getITerms] {
@@ -74,40 +159,6 @@ proc net_driver {net} {
   }
   return ""
 }
-
-set moved_registers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![llength [clock_buffer_outputs $net]]} continue
-  set registers [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
-    set iterm
-  }]
-  if {![llength $registers]} continue
-
-  set leaves {}
-  set front [clock_buffer_outputs $net]
-  while {[llength $front]} {
-    set next {}
-    foreach below $front {
-      set outputs [clock_buffer_outputs $below]
-      if {[llength $outputs]} { lappend next {*}$outputs } else { lappend leaves $below }
-    }
-    set front $next
-  }
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    set nearest ""
-    foreach leaf $leaves {
-      lassign [[net_driver $leaf] getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
-    }
-    $iterm disconnect
-    $iterm connect [lindex $nearest 1]
-    incr moved_registers
-  }
-}
-puts "CTS $moved_registers registers moved from upper clock nets to leaf nets"
 
 set moved_buffers 0
 foreach net [$block getNets] {
@@ -131,6 +182,81 @@ foreach net [$block getNets] {
   incr moved_buffers
 }
 puts "CTS $moved_buffers leaf buffers moved to their sinks"
+detailed_placement
+estimate_parasitics -placement
+
+# LEAF SIZING
+# The tree builder balances the leaf gates' clock pins to some tens of picoseconds. Each leaf driver of core_clk
+# is then resized along a ladder of drive strengths and threshold voltages, a step for every 6 ps that its
+# registers lie from the registers' mean at the slow corner, in four rounds. A leaf whose clock pins see more than
+# 64 ps at the slow corner in this estimate goes back to its former cell if it was just slowed, else one step
+# faster. In run 018 the sign-off read 0.87 times the tree stage's slow estimate at TT, so 64 ps leaves room under
+# the 60 ps limit.
+set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL
+  ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL}
+
+proc leaf_registers {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set leaves [dict create]
+  dict for {pin corners} $pins {
+    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+    dict lappend leaves $net [list $pin [dict get $corners slow]]
+  }
+  return [list $leaves [dict get $means slow]]
+}
+
+proc leaf_driver {name} {
+  set net [[ord::get_db_block] findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [leaf_registers] leaves mean
+  set slowed [dict create]
+  set resized 0
+  dict for {name members} $leaves {
+    set driver [leaf_driver $name]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    set ladder [expr {[string match ICG* $master] ? $gate_ladder : $buffer_ladder}]
+    set position [lsearch -exact $ladder $master]
+    if {$position < 0} continue
+    set offset [expr {([tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] - $mean) * 1e12}]
+    set step [expr {int(round($offset / 6.0))}]
+    set target [expr {max(0, min([llength $ladder] - 1, $position + $step))}]
+    if {$target == $position} continue
+    $driver swapMaster [[ord::get_db] findMaster [lindex $ladder $target]]
+    incr resized
+    if {$target < $position} { dict set slowed $name $master }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set restored 0
+  dict for {name members} $leaves {
+    set slew [tcl::mathfunc::max {*}[lmap member $members { get_property [lindex $member 0] slew_max }]]
+    if {$slew <= 64} continue
+    set driver [leaf_driver $name]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {[dict exists $slowed $name]} {
+      $driver swapMaster [[ord::get_db] findMaster [dict get $slowed $name]]
+    } else {
+      set ladder [expr {[string match ICG* $master] ? $gate_ladder : $buffer_ladder}]
+      set position [lsearch -exact $ladder $master]
+      if {$position < 0 || $position == [llength $ladder] - 1} continue
+      $driver swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position + 1}]]]
+    }
+    incr restored
+  }
+  if {$restored} { estimate_parasitics -placement }
+  puts [format "CTS leaf sizing round %d: mean %.1f ps, %d drivers resized, %d changed for slew" $round \
+    [expr {$mean * 1e12}] $resized $restored]
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -275,10 +401,12 @@ foreach pin $sram_clock_pins {
 
 # SCAN CHAINS BY LEAF
 # A scan flop on another leaf net than the flop before it in its chain sees the skew between the two leaves, and
-# hold repair then buffers the link. Each chain is stitched again leaf by leaf: the flops of one leaf net follow
-# each other by x in the direction of the chain's out-and-back run where the leaf first appears, and the leaves
-# follow each other in the order they first appear. The first and last flops stay, and with them the scan ports,
-# the chain's length and the rule that no chain ends on a synchronizer's first stage.
+# hold repair then buffers the link. The core chains are stitched again leaf by leaf: every leaf's flops follow
+# each other by x, in the direction of the out-and-back run of the chain where the leaf first appears, and the
+# leaves follow each other in the order they first appear, chain by chain. That sequence is cut into the chains'
+# old lengths, so a leaf is split only where one chain ends and the next begins. The first and last flop of every
+# chain stay, and with them the scan ports, the lengths and the rule that no chain ends on a synchronizer's first
+# stage. The ring chain is ordered the same way on its own.
 proc next_link {net out_net} {
   set front [list $net]
   for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
@@ -300,14 +428,32 @@ proc next_link {net out_net} {
   error "a scan link from [$net getName] reaches no scan input"
 }
 
-set report [open $::env(FLOW_BUILD)/scan_chains.txt w]
-puts $report "# Generated by flow/scan_stitch.tcl and ordered by clock leaf in flow/cts.tcl. One line a flop: chain,"
-puts $report "# position from scan_in, instance."
-puts $report "# scan_out of a chain shows the bit shifted in at scan_in inverted when its length is odd."
-set summaries {}
-set loose_nets {}
-set links 0
-set shared 0
+proc leaf_sequence {chains ends} {
+  set groups [dict create]
+  set firsts {}
+  set index 0
+  foreach flops $chains {
+    set count [llength $flops]
+    for {set position 1} {$position < $count - 1} {incr position} {
+      set inst [lindex $flops $position]
+      if {[dict exists $ends $inst]} continue
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $groups $leaf]} {
+        lappend firsts [list $index $position [expr {2 * $position < $count ? "-increasing" : "-decreasing"}] $leaf]
+      }
+      dict lappend groups $leaf [list [lindex [$inst getLocation] 0] $inst]
+    }
+    incr index
+  }
+  set sequence {}
+  foreach first [lsort -integer -index 1 [lsort -integer -index 0 $firsts]] {
+    lassign $first index position direction leaf
+    lappend sequence {*}[lmap member [lsort -integer $direction -index 0 [dict get $groups $leaf]] { lindex $member 1 }]
+  }
+  return $sequence
+}
+
+set chains {}
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -316,24 +462,36 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     lappend flops $next
     set net [[$next findITerm QN] getNet]
   }
+  lappend chains $flops
+}
+set ends [dict create]
+foreach flops $chains {
+  dict set ends [lindex $flops 0] 1
+  dict set ends [lindex $flops end] 1
+}
+set core_sequence [leaf_sequence [lrange $chains 0 [expr {$ring_chain - 1}]] $ends]
+set ring_sequence [leaf_sequence [list [lindex $chains $ring_chain]] $ends]
 
+set report [open $::env(FLOW_BUILD)/scan_chains.txt w]
+puts $report "# Generated by flow/scan_stitch.tcl and ordered by clock leaf in flow/cts.tcl. One line a flop: chain,"
+puts $report "# position from scan_in, instance."
+puts $report "# scan_out of a chain shows the bit shifted in at scan_in inverted when its length is odd."
+set summaries {}
+set loose_nets {}
+set links 0
+set shared 0
+set taken 0
+for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+  set flops [lindex $chains $chain]
   set count [llength $flops]
-  set groups [dict create]
-  for {set position 1} {$position < $count - 1} {incr position} {
-    set inst [lindex $flops $position]
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $position [lindex [$inst getLocation] 0] $inst]
+  set middle [expr {$count - 2}]
+  if {$chain == $ring_chain} {
+    set order [list [lindex $flops 0] {*}$ring_sequence [lindex $flops end]]
+  } else {
+    set order [list [lindex $flops 0] {*}[lrange $core_sequence $taken [expr {$taken + $middle - 1}]] [lindex $flops end]]
+    incr taken $middle
   }
-  set keyed {}
-  dict for {leaf members} $groups {
-    set first [lindex $members 0 0]
-    set direction [expr {2 * $first < $count ? "-increasing" : "-decreasing"}]
-    lappend keyed [list $first [lmap member [lsort -integer $direction -index 1 $members] { lindex $member 2 }]]
-  }
-  set order [list [lindex $flops 0]]
-  foreach group [lsort -integer -index 0 $keyed] {
-    lappend order {*}[lindex $group 1]
-  }
-  lappend order [lindex $flops end]
+  if {[llength $order] != $count} { error "scan chain $chain would change from $count to [llength $order] flops" }
 
   for {set position 1} {$position < $count} {incr position} {
     set inst [lindex $order $position]
@@ -355,6 +513,7 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   lappend summaries [format "# CHAIN %2d %-8s %5d flops, scan_out inverted: %s" $chain $clock $count \
     [expr {$count % 2 ? "yes" : "no"}]]
 }
+if {$taken != [llength $core_sequence]} { error "scan stitching left [expr {[llength $core_sequence] - $taken}] flops out" }
 puts $report [join $summaries \n]
 close $report
 puts "CTS $shared of $links scan links within one clock leaf"
@@ -407,6 +566,9 @@ write_path_summary $reports/8_worst_paths.txt 200
 write_area $reports/8_area.txt
 source flow/clock_report.tcl
 write_clock_tree_report $reports/8_clock_tree.txt core_clk $hold_buffers
+set handle [open $reports/8_clock_tree.txt a]
+puts $handle "scan links across clock leaves [expr {$links - $shared}] of $links"
+close $handle
 
 # Cells added in this stage join the supply nets.
 global_connect

@@ -22,7 +22,7 @@ export SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 RUN_STAGE = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(or $(2),$(1)).log
 
-.PHONY: synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails check-lef check-lef-fails check-views check-views-fails ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
+.PHONY: power-census synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails check-lef check-lef-fails check-views check-views-fails ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
@@ -175,6 +175,13 @@ clock-ir-fails: $(FLOW_BUILD)/final.odb
 	cat $(FLOW_BUILD)/logs/clock_ir_broken.log
 	grep -q "FAIL clock_ir: VDD drops" $(FLOW_BUILD)/logs/clock_ir_broken.log
 	grep -q "FAIL clock_ir: VDD drops .* at the specified load" $(FLOW_BUILD)/logs/clock_ir_broken.log
+
+# Power by kind of cell and the hold buffers by what they feed, from the sign-off's power run of the final database.
+SIGNOFF_OUT ?= build/signoff/rosalind_ilp
+power-census: $(FLOW_BUILD)/final.odb
+	CENSUS_DB=$(FLOW_BUILD)/final.odb SIGNOFF_OUT=$(SIGNOFF_OUT) CENSUS_OUT=$(FLOW_BUILD)/reports/power_census.txt \
+	  $(OPENROAD) flow/power_census.tcl
+	cat $(FLOW_BUILD)/reports/power_census.txt
 
 # Port timing of both timing views against the final netlist and its parasitics. The broken copy of the slow view
 # has 50 ps less setup constraint on mreq_valid.
