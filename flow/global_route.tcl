@@ -18,6 +18,39 @@ global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_corner_slack $reports/9_slack_before_repair.txt
 
+# LEAF SLEW
+# The tree stage sized the leaf gates against placement estimates, and routed leaves read slower edges. Run 018's
+# sign-off read 0.79 times this stage's slow-corner clock-pin slew at TT, so every leaf whose registers see more
+# than 66 ps here moves one step up its ladder, for up to three rounds. The slew limit wins over the leaf's place
+# in the skew.
+set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL
+  ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL}
+for {set round 1} {$round <= 3} {incr round} {
+  set stepped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set ladder [expr {[string match ICG* $master] ? $gate_ladder : $buffer_ladder}]
+    set position [lsearch -exact $ladder $master]
+    if {$position < 0 || $position == [llength $ladder] - 1} continue
+    set net [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set slew 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= 66} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position + 1}]]]
+    incr stepped
+  }
+  puts "GRT leaf slew round $round: $stepped leaf drivers one step up"
+  if {!$stepped} break
+  estimate_parasitics -global_routing
+}
+
 # TIMING REPAIR
 # Each repair moves cells, so the nets they touch are routed again before the next one reads the parasitics.
 # Extracted wires raised slews by up to a third over this stage's estimate on weak drivers with a large fanout, so
