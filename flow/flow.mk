@@ -22,7 +22,7 @@ export SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 RUN_STAGE = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(or $(2),$(1)).log
 
-.PHONY: synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails check-lef check-lef-fails check-views check-views-fails ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails check-lef check-lef-fails check-views check-views-fails handoff-sdc ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
@@ -34,6 +34,8 @@ final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/reports/12_slack.txt
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_slow.lib $(FLOW_BUILD)/final_fast.lib \
   $(FLOW_BUILD)/final_slow_min.lib $(FLOW_BUILD)/final_fast_min.lib $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLOW_BUILD)/handoff_$(mode)_$(corner).sdc))
+handoff-sdc: $(HANDOFF_SDCS)
 ci-flow: flow-checks check-floorplan check-floorplan-fails
 
 # STAMPS
@@ -64,6 +66,8 @@ HASH_final_reports = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/final
 HASH_gds = $(FLOW_BUILD)/final.def flow/gds.sh
 HASH_views = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl flow/view_libraries.tcl \
   constraints/func.sdc $(STAGE_COMMON)
+HASH_handoff_sdc = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/handoff_sdc.tcl flow/view_libraries.tcl \
+  constraints/func.sdc constraints/shift.sdc $(STAGE_COMMON)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -87,6 +91,7 @@ $(STAMPS)/final_spef.sha: | $(FLOW_BUILD)/final.odb
 $(STAMPS)/final_reports.sha: | $(FLOW_BUILD)/final.spef
 $(STAMPS)/gds.sha: | $(FLOW_BUILD)/final.odb
 $(STAMPS)/views.sha: | $(FLOW_BUILD)/final.spef
+$(STAMPS)/handoff_sdc.sha: | $(FLOW_BUILD)/final.spef
 
 # SRAM VIEWS
 $(FLOW_BUILD)/lib/%.lib: flow/sram_lib.tcl
@@ -140,6 +145,12 @@ $(FLOW_BUILD)/final.lef $(FLOW_BUILD)/final_slow.lib $(FLOW_BUILD)/final_fast.li
   $(FLOW_BUILD)/final_fast_min.lib &: $(STAMPS)/views.sha
 	export VIEW_CORNER=slow; $(call RUN_STAGE,views,views_slow)
 	export VIEW_CORNER=fast; $(call RUN_STAGE,views,views_fast)
+# Stand-alone SDCs for the chip, one per mode and corner, with the insertion delays that each corner measures.
+$(HANDOFF_SDCS) &: $(STAMPS)/handoff_sdc.sha
+	export HANDOFF_MODE=func HANDOFF_CORNER=slow; $(call RUN_STAGE,handoff_sdc,handoff_sdc_func_slow)
+	export HANDOFF_MODE=func HANDOFF_CORNER=fast; $(call RUN_STAGE,handoff_sdc,handoff_sdc_func_fast)
+	export HANDOFF_MODE=shift HANDOFF_CORNER=slow; $(call RUN_STAGE,handoff_sdc,handoff_sdc_shift_slow)
+	export HANDOFF_MODE=shift HANDOFF_CORNER=fast; $(call RUN_STAGE,handoff_sdc,handoff_sdc_shift_fast)
 
 # CHECKS
 flow-checks: $(FLOW_BUILD)/6_scan_stitch.odb
