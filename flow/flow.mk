@@ -22,7 +22,8 @@ export SYNTH_NETLIST := $(FLOW_BUILD)/1_synth.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 RUN_STAGE = mkdir -p $(FLOW_BUILD)/logs && set -o pipefail && $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(or $(2),$(1)).log
 
-.PHONY: synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails check-lef check-lef-fails check-views check-views-fails handoff-sdc ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views check-final clock-ir clock-ir-fails check-lef check-lef-fails check-views check-views-fails handoff-sdc check-handoff-sdc \
+  check-handoff-sdc-fails ci-flow flow-checks check-floorplan check-floorplan-fails ir clean-flow FORCE
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/4_pdn.odb
 place: $(FLOW_BUILD)/7_detail_place.odb
@@ -201,6 +202,22 @@ check-views-fails: $(FLOW_BUILD)/final_slow_min.lib $(FLOW_BUILD)/final_fast_min
 	  > $(FLOW_BUILD)/logs/check_views_broken.log 2>&1
 	cat $(FLOW_BUILD)/logs/check_views_broken.log
 	grep -q "FAIL views: slow setup mreq: .* worst mreq_valid by" $(FLOW_BUILD)/logs/check_views_broken.log
+
+# Port timing of every hand-off SDC against the project's SDC of its mode, on the final netlist and its parasitics.
+# The broken copy of the functional SDC at the slow corner has 20 ps more input delay on mreq_valid.
+HANDOFF_SDC_CHECK := $(FLOW_BUILD)/handoff_sdc_check
+check-handoff-sdc: $(HANDOFF_SDCS) $(FLOW_BUILD)/final.v
+	HANDOFF_SDC_SCRATCH=$(HANDOFF_SDC_CHECK) $(STA) scripts/check_handoff_sdc.tcl 2>&1 | \
+	  tee $(FLOW_BUILD)/logs/check_handoff_sdc.log; exit $${PIPESTATUS[0]}
+
+check-handoff-sdc-fails: $(HANDOFF_SDCS) $(FLOW_BUILD)/final.v
+	python3 tests/cases/shift_handoff_sdc.py $(FLOW_BUILD)/handoff_func_slow.sdc \
+	  $(HANDOFF_SDC_CHECK)/broken/handoff_func_slow.sdc mreq_valid
+	! HANDOFF_SDC_SCRATCH=$(HANDOFF_SDC_CHECK)/broken HANDOFF_SDC_FUNC_SLOW=$(HANDOFF_SDC_CHECK)/broken/handoff_func_slow.sdc \
+	  $(STA) scripts/check_handoff_sdc.tcl > $(FLOW_BUILD)/logs/check_handoff_sdc_broken.log 2>&1
+	cat $(FLOW_BUILD)/logs/check_handoff_sdc_broken.log
+	grep -q "^FAIL handoff_sdc: func slow setup inputs: 1 of .* worst mreq_valid by -20.000 ps" \
+	  $(FLOW_BUILD)/logs/check_handoff_sdc_broken.log
 
 # The abstract against the final layout: size, every signal pin, the supply ports on M8 and M9, obstructions.
 check-lef: $(FLOW_BUILD)/final.lef
