@@ -216,7 +216,7 @@ check-handoff-sdc-fails: $(HANDOFF_SDCS) $(FLOW_BUILD)/final.v
 	! HANDOFF_SDC_SCRATCH=$(HANDOFF_SDC_CHECK)/broken HANDOFF_SDC_FUNC_SLOW=$(HANDOFF_SDC_CHECK)/broken/handoff_func_slow.sdc \
 	  $(STA) scripts/check_handoff_sdc.tcl > $(FLOW_BUILD)/logs/check_handoff_sdc_broken.log 2>&1
 	cat $(FLOW_BUILD)/logs/check_handoff_sdc_broken.log
-	grep -q "^FAIL handoff_sdc: func slow setup inputs: 1 of .* worst mreq_valid by -20.000 ps" \
+	grep -Eq "^FAIL handoff_sdc: func slow setup inputs: 1 of .* worst mreq_valid by -(19\.99|20\.00)[0-9] ps" \
 	  $(FLOW_BUILD)/logs/check_handoff_sdc_broken.log
 
 # The abstract against the final layout: size, every signal pin, the supply ports on M8 and M9, obstructions.

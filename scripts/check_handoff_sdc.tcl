@@ -95,6 +95,11 @@ foreach mode $modes {
 
 # SESSIONS
 # Sessions run in batches of HANDOFF_SDC_JOBS, each on one thread.
+if {![string is integer -strict $jobs] || $jobs < 1} {
+  fail "HANDOFF_SDC_JOBS is $jobs, not a positive number of sessions"
+  set jobs 1
+  set pairs {}
+}
 file mkdir $scratch
 set binaries [dict create project [auto_execok openroad] handoff [info nameofexecutable]]
 if {[dict get $binaries project] eq ""} {
