@@ -17,11 +17,12 @@ signoff:
 
 # HAND-OFF
 # The views that chip integration takes, under the design's name. The drop maps are drawn from the sign-off's
-# voltage files, and a build that has not run the sign-off gets them from a run of its IR check alone.
+# voltage files, and a build that has not run the sign-off gets them from a run of its IR check alone. The project's
+# SDCs need the sign-off's helper, so the hand-off takes the stand-alone ones and drops any left by an older hand-off.
 HANDOFF := build/handoff
 HANDOFF_IR := $(if $(wildcard $(IR_DIR)/VDD.voltage.csv),$(IR_DIR),build/signoff/handoff/ir)
 .PHONY: handoff
-handoff: views check-lef check-views $(HANDOFF_IR)/VDD.voltage.csv
+handoff: views check-lef check-views check-handoff-sdc $(HANDOFF_IR)/VDD.voltage.csv
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_BUILD)/final.gds $(HANDOFF)/rosalind_ilp.gds
 	cp $(FLOW_BUILD)/final.lef $(HANDOFF)/rosalind_ilp.lef
@@ -32,7 +33,10 @@ handoff: views check-lef check-views $(HANDOFF_IR)/VDD.voltage.csv
 	cp $(FLOW_BUILD)/final.v $(HANDOFF)/rosalind_ilp.v
 	cp $(FLOW_BUILD)/final.spef $(HANDOFF)/rosalind_ilp.spef
 	cp $(FLOW_BUILD)/scan_chains.txt $(HANDOFF)/rosalind_ilp_scan_chains.txt
-	cp constraints/func.sdc constraints/shift.sdc flow/pin_order.txt $(HANDOFF)/
+	rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+	for sdc in func_slow func_fast shift_slow shift_fast; do \
+	  cp $(FLOW_BUILD)/handoff_$$sdc.sdc $(HANDOFF)/rosalind_ilp_$$sdc.sdc || exit 1; done
+	cp flow/pin_order.txt $(HANDOFF)/
 	$(MAKE) ir-maps IR_DIR=$(HANDOFF_IR) IR_MAP_OUT=$(HANDOFF)
 	ls -l $(HANDOFF)
 

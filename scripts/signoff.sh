@@ -32,6 +32,8 @@ step lef make check-lef
 step lef_fails make check-lef-fails
 step views make check-views
 step views_fails make check-views-fails
+step handoff_sdc make check-handoff-sdc
+step handoff_sdc_fails make check-handoff-sdc-fails
 
 # HAND-OFF
 step handoff make handoff
