@@ -209,7 +209,7 @@ The ring node answers to address 0x15. Its register map is in the interface note
 Hand-off views
 --------------
 
-``make handoff`` builds the design to GDS and collects the views in ``build/handoff/``. It also reads the abstract back against the layout (``make check-lef``) and compares the timing views with the block's own timing (``make check-views``).
+``make handoff`` builds the design to GDS and collects the views in ``build/handoff/``. It also reads the abstract back against the layout (``make check-lef``), compares the timing views with the block's own timing (``make check-views``) and compares the hand-off SDCs with the project's (``make check-handoff-sdc``).
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,10 @@ Hand-off views
      - netlist without fillers and taps
    * - rosalind_ilp.spef
      - parasitics extracted from the final layout, for both corners
-   * - func.sdc, shift.sdc
-     - constraints of the functional and shift modes
+   * - rosalind_ilp_func_slow.sdc, rosalind_ilp_func_fast.sdc
+     - constraints of the functional mode at SS and FF, each with its corner's insertion delays as numbers
+   * - rosalind_ilp_shift_slow.sdc, rosalind_ilp_shift_fast.sdc
+     - the same for the shift mode
    * - pin_order.txt
      - the south and west pin order
    * - rosalind_ilp_scan_chains.txt
@@ -241,4 +243,42 @@ Each corner's two views are read together, ``read_liberty -max`` for the view an
 
 The views carry no derates, so a chip's own OCV applies to whole arcs, the block's clock tree included. They have no supply pins, which are in the abstract. The 23 ``mrsp_data`` bits that are always zero (bits 0, 15 and 43 to 63) are driven by tie cells and have no arc, and ``scan_en`` and ``scan_mode`` have none in the functional mode.
 
-The kit has one extraction rule set, so one SPEF serves both timing corners. The timing views rest on the fakeram Liberty, which has a typical view only, and are estimates where an SRAM is on the path. The SDC files source the sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which a chip flow without it must replace by the insertion delays above.
+The kit has one extraction rule set, so one SPEF serves both timing corners. The timing views rest on the fakeram Liberty, which has a typical view only, and are estimates where an SRAM is on the path.
+
+The project's own SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) take the mean clock arrival from the sign-off's helper (``/opt/signoff/sdc.tcl``), which refers every port delay to the register whose arrival is nearest the mean. A chip flow does not have the helper, so the hand-off SDCs stand alone. ``make handoff-sdc`` writes one per mode and corner with ``flow/handoff_sdc.tcl``, which reads the project's SDC on the final database with its parasitics and puts that register's arrival into every port delay as a number. A delay against a reference pin starts from the pin's late arrival in max analysis and from its early arrival in min analysis, so the late arrival is used for ``-max`` and the early one for ``-min``. It is added to the input delays and taken off the output delays, because the neighbour's capture flop is clocked at the same mean arrival. The numbers hold for the block's own tree only, so the clocks in these files are always propagated. The first line of each file names its generator, corner and insertion delays.
+
+.. list-table:: insertion delays in the hand-off SDCs, late for -max and early for -min
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS late
+     - SS early
+     - FF late
+     - FF early
+   * - core_clk
+     - functional
+     - 360.903 ps
+     - 315.071 ps
+     - 229.779 ps
+     - 201.559 ps
+   * - ring_clk
+     - functional
+     - 122.833 ps
+     - 105.182 ps
+     - 76.364 ps
+     - 66.647 ps
+   * - core_clk
+     - shift
+     - 376.492 ps
+     - 332.271 ps
+     - 248.434 ps
+     - 219.689 ps
+   * - ring_clk
+     - shift
+     - 121.727 ps
+     - 104.453 ps
+     - 76.364 ps
+     - 66.414 ps
+
+The shift mode opens every clock gate, so its arrivals differ from the functional mode's. ``make check-handoff-sdc`` times every port of the final netlist with its parasitics under each hand-off SDC and under the project's SDC of the same mode, setup and hold, rising and falling, and fails if any slack differs by more than 1 ps.

@@ -112,7 +112,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 
 - `make ci` is the test command: model self-test, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its broken case, and `signoff run --early` on the placed database.
 - `make place`, `make cts`, `make global-route` and `make route` run the flow into `build/flow/` up to detailed placement, the clock tree, global route with repair, and detailed route. `make eco` extracts the routed database and repairs what it misses by Vt swaps, which keep every wire, `make final` writes the final database, DEF, netlist and reports, and `make gds` streams the GDS.
-- `make handoff` collects the GDS, LEF, the timing views at both corners with their min views, netlist, SPEF, SDC, pin order, scan chains and both drop maps in `build/handoff/` (doc/integration.rst lists them). It first reads the LEF back against the layout (`make check-lef`) and times the views against the final netlist (`make check-views`). Without a full sign-off run it gets the voltage files from `signoff run --only ir`.
-- `make signoff` builds all of that and runs `signoff run signoff/rosalind_ilp.toml` and the project's own checks: the floorplan check on the final database (utilization, outline, macros, pins, layers, chains, SLVT share), drop on both rails and at every clock buffer and gate from the sign-off's voltage files, at the analysed load and at 1.25 times it (`make clock-ir`), a gate-level scan shift through every chain (`make scan-shift`), a four-state reset check in Icarus (`make reset-check`), and the two hand-off checks, then `make handoff`. Each own check has a `-fails` target that runs it on a broken input and passes only when the check fails. The detailed router needs about 39 GB at 8 threads.
+- `make handoff` collects the GDS, LEF, the timing views at both corners with their min views, netlist, SPEF, SDCs, pin order, scan chains and both drop maps in `build/handoff/` (doc/integration.rst lists them). The SDCs stand alone, one per mode and corner, with the clock insertion delays as numbers (`make handoff-sdc`). It first reads the LEF back against the layout (`make check-lef`), times the views against the final netlist (`make check-views`) and times every port with each hand-off SDC and with the project's SDC of its mode (`make check-handoff-sdc`). Without a full sign-off run it gets the voltage files from `signoff run --only ir`.
+- `make signoff` builds all of that and runs `signoff run signoff/rosalind_ilp.toml` and the project's own checks: the floorplan check on the final database (utilization, outline, macros, pins, layers, chains, SLVT share), drop on both rails and at every clock buffer and gate from the sign-off's voltage files, at the analysed load and at 1.25 times it (`make clock-ir`), a gate-level scan shift through every chain (`make scan-shift`), a four-state reset check in Icarus (`make reset-check`), and the three hand-off checks, then `make handoff`. Each own check has a `-fails` target that runs it on a broken input and passes only when the check fails. The detailed router needs about 39 GB at 8 threads.
 - `make ir-maps` draws both rails' drop maps at the specified load from the sign-off's voltage files (`IR_MAP_LABEL` names the run in the title), `IR_LOAD_SCALE=1.25 make ir` solves the placed grid at a flat load, and `make picture-place` and `make picture-routed` draw the layout.
 - `make cases` regenerates `tests/cases/` from the model.
