@@ -36,6 +36,11 @@ if {[info exists ::env(HANDOFF_SDC_FILE)]} {
     set slacks [lmap property $properties {figure [get_property $port $property]}]
     puts $stream [list port [get_full_name $port] [get_property $port direction] $constant {*}$slacks]
   }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      puts $stream [list clock_port [get_full_name $source]]
+    }
+  }
   puts $stream end
   close $stream
   exit 0
@@ -162,10 +167,14 @@ foreach session $sessions {
       foreach value [lrange $fields 4 end] {
         if {$value ne "none" && ![regexp {^-?\d+\.\d+$} $value]} { set line_ok 0 }
       }
+      if {$line_ok} { dict set figures $mode $corner $side port $name [lrange $fields 2 end] }
+    } elseif {[llength $fields] == 2 && $kind eq "clock_port"} {
+      set line_ok 1
+      set names [expr {[dict exists $figures $mode $corner $side clock_port]
+        ? [dict get $figures $mode $corner $side clock_port] : {}}]
+      dict set figures $mode $corner $side clock_port [linsert $names end $name]
     }
-    if {$line_ok} {
-      dict set figures $mode $corner $side $name [lrange $fields 2 end]
-    } else {
+    if {!$line_ok} {
       fail "$mode $corner $side has an unreadable line: $line"
     }
   }
@@ -173,7 +182,8 @@ foreach session $sessions {
 
 # COMPARISON
 # Both sides time the same netlist and parasitics, so the slacks differ only by the rounding of the written delays
-# to 0.001 ps. Ports held constant by the mode have no path and are listed, not compared.
+# to 0.001 ps. Ports held constant by the mode have no path and are listed, not compared. A clock port's slack is
+# the worst of every path in its clock, so the clock ports are compared only for their clocks, not for slack.
 set tolerance 1.0
 
 puts ""
@@ -183,12 +193,26 @@ set compared 0
 set largest_overall {0.0 "" "" ""}
 foreach pair $pairs {
   lassign $pair mode corner
-  if {![dict exists $figures $mode $corner project] || ![dict exists $figures $mode $corner handoff]} {
+  if {![dict exists $figures $mode $corner project port] || ![dict exists $figures $mode $corner handoff port]} {
     fail "$mode $corner is not compared, as a session gave no figures"
     continue
   }
-  set project [dict get $figures $mode $corner project]
-  set handoff [dict get $figures $mode $corner handoff]
+  set project [dict get $figures $mode $corner project port]
+  set handoff [dict get $figures $mode $corner handoff port]
+  set clock_ports {}
+  foreach side {project handoff} {
+    if {[dict exists $figures $mode $corner $side clock_port]} {
+      dict set clock_ports $side [lsort [dict get $figures $mode $corner $side clock_port]]
+    } else {
+      dict set clock_ports $side {}
+    }
+  }
+  if {![llength [dict get $clock_ports project]]} {
+    fail "$mode $corner has no clock with the project's SDC"
+  } elseif {[dict get $clock_ports project] ne [dict get $clock_ports handoff]} {
+    fail "$mode $corner clock ports are [dict get $clock_ports project] with the project's SDC but\
+      [dict get $clock_ports handoff] with the hand-off SDC"
+  }
   if {![dict size $project]} {
     fail "$mode $corner has an empty port list"
     continue
@@ -221,7 +245,8 @@ foreach pair $pairs {
       set worst_handoff ""
       set largest {0.0 "" "" ""}
       dict for {name values} $project {
-        if {[lindex $values 0] ne $direction || ![dict exists $handoff $name] || $name in $constants} continue
+        if {[lindex $values 0] ne $direction || ![dict exists $handoff $name] || $name in $constants
+            || $name in [dict get $clock_ports project]} continue
         incr ports
         set port_timed 0
         set port_over 0
@@ -263,6 +288,7 @@ foreach pair $pairs {
       }
     }
   }
+  puts "$mode $corner: clock ports [join [dict get $clock_ports project] { }]"
   if {[llength $constants]} {
     puts "$mode $corner: [llength $constants] ports held constant: [join $constants { }]"
   }
