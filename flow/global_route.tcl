@@ -22,12 +22,13 @@ write_corner_slack $reports/9_slack_before_repair.txt
 # The tree stage sized the leaf gates against placement estimates, and routed leaves read slower edges. Run 018's
 # sign-off read 0.79 times this stage's slow-corner clock-pin slew at TT, so every leaf whose registers see more
 # than 66 ps here moves one step up its ladder, for up to three rounds. The slew limit wins over the leaf's place
-# in the skew.
+# in the skew. A swap changes the cell's width, so each round is legalized and routed again incrementally.
 set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL
   ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL}
 for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
   set stepped 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -46,9 +47,11 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position + 1}]]]
     incr stepped
   }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   puts "GRT leaf slew round $round: $stepped leaf drivers one step up"
   if {!$stepped} break
-  estimate_parasitics -global_routing
 }
 
 # TIMING REPAIR
