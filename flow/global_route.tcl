@@ -9,26 +9,19 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# GLOBAL ROUTE
-# M8 and M9 carry only the power grid. The router stops on overflow, and its congestion report is kept.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -congestion_report_file $reports/9_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-write_corner_slack $reports/9_slack_before_repair.txt
-
 # LEAF SLEW
-# The tree stage sized the leaf gates against placement estimates, and routed leaves read slower edges. Run 018's
-# sign-off read 0.79 times this stage's slow-corner clock-pin slew at TT, so every leaf whose registers see more
-# than 66 ps here moves one step up its ladder, for up to three rounds. The slew limit wins over the leaf's place
-# in the skew. A swap changes the cell's width, so each round is legalized and routed again incrementally.
+# The tree stage sizes the leaf gates for skew against placement estimates, and routed leaves read slower edges:
+# a trial read 65.6 ps at the tree stage and 73.7 ps here, and run 018's sign-off read 0.79 times this stage's
+# figure at TT. Before routing, every leaf whose registers see more than 58 ps in the placement estimate at the slow
+# corner moves one step up its ladder, for up to three rounds, so that it stays near 52 ps at TT. The slew limit
+# wins over the leaf's place in the skew. A resize on the routed database left the parasitics inconsistent
+# (EST-0104), so this is done before the router runs.
 set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_SL
   ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL}
+estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
-  global_route -start_incremental
   set stepped 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -43,16 +36,24 @@ for {set round 1} {$round <= 3} {incr round} {
       set pin [get_pins "[[$iterm getInst] getName]/CLK"]
       set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
-    if {$slew <= 66} continue
+    if {$slew <= 58} continue
     $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position + 1}]]]
     incr stepped
   }
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   puts "GRT leaf slew round $round: $stepped leaf drivers one step up"
   if {!$stepped} break
 }
+detailed_placement
+
+# GLOBAL ROUTE
+# M8 and M9 carry only the power grid. The router stops on overflow, and its congestion report is kept.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_report_file $reports/9_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+write_corner_slack $reports/9_slack_before_repair.txt
 
 # TIMING REPAIR
 # Each repair moves cells, so the nets they touch are routed again before the next one reads the parasitics.
