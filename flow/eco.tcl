@@ -15,9 +15,12 @@ foreach corner {slow fast} {
 write_corner_slack $reports/11_slack_before_eco.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_electrical_before_eco.txt
 
-# The routed database is changed only where extracted timing or a limit is missed.
-set missed [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0
-  || [sta::worst_slack_scene [sta::find_scene fast] min] < 0
+# The routed database is changed only where extracted timing or a limit is missed. Setup is held to 4 ps and hold
+# to 5 ps, above release 1.0's sign-off figures (+2.9 and +4.3 ps), which a later release must not fall below.
+set setup_target 4e-12
+set hold_target 5e-12
+set missed [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < $setup_target
+  || [sta::worst_slack_scene [sta::find_scene fast] min] < $hold_target
   || [file size $reports/11_electrical_before_eco.txt] > 0}]
 puts "ECO repair needed: [expr {$missed ? "yes" : "no"}]"
 
@@ -28,10 +31,10 @@ puts "ECO repair needed: [expr {$missed ? "yes" : "no"}]"
 # The instances on the data part of the failing paths of one side, collected before any swap, since a swap
 # invalidates the paths. A path's pins run back from the endpoint through the startpoint into the clock tree, which
 # must stay as it is.
-proc failing_instances {corner side count} {
+proc failing_instances {corner side count target} {
   set instances [dict create]
   foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count $count \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max [expr {$target * 1e12}]] {
     set start [get_full_name [get_property $path_end startpoint]]
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
@@ -52,22 +55,22 @@ proc swap_vt {inst vt} {
 
 if {$missed} {
   # SETUP
-  # Cells on failing paths at SS go to SLVT.
+  # Cells on paths under the target at SS go to SLVT.
   set swapped_setup 0
-  for {set pass 0} {$pass < 4 && [sta::worst_slack_scene [sta::find_scene slow] max] < 0} {incr pass} {
-    foreach inst [failing_instances slow max 200] {
+  for {set pass 0} {$pass < 4 && [sta::worst_slack_scene [sta::find_scene slow] max] < $setup_target} {incr pass} {
+    foreach inst [failing_instances slow max 200 $setup_target] {
       incr swapped_setup [swap_vt $inst SL]
     }
   }
   puts "ECO $swapped_setup cells to SLVT for setup"
 
   # HOLD
-  # Cells on failing paths at FF go to RVT where the setup slack through them at SS stays above the margin. A swap
-  # that leaves SS failing is taken back.
+  # Cells on paths under the target at FF go to RVT where the setup slack through them at SS stays above the
+  # margin. A swap that leaves SS under its target is taken back.
   set swapped_hold 0
   set setup_margin 20e-12
-  for {set pass 0} {$pass < 4 && [sta::worst_slack_scene [sta::find_scene fast] min] < 0} {incr pass} {
-    foreach inst [failing_instances fast min 500] {
+  for {set pass 0} {$pass < 4 && [sta::worst_slack_scene [sta::find_scene fast] min] < $hold_target} {incr pass} {
+    foreach inst [failing_instances fast min 500 $hold_target] {
       set master [get_property $inst ref_name]
       if {![regexp {_ASAP7_75t_(L|SL)$} $master]} continue
       set slack 1.0
@@ -77,7 +80,7 @@ if {$missed} {
         set slack [expr {min($slack, [sta::time_ui_sta $pin_slack])}]
       }
       if {$slack < $setup_margin || ![swap_vt $inst R]} continue
-      if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+      if {[sta::worst_slack_scene [sta::find_scene slow] max] < $setup_target} {
         replace_cell $inst $master
         continue
       }
