@@ -18,7 +18,7 @@ signoff:
 # HAND-OFF
 # The views that chip integration takes, under the design's name. The drop maps are drawn from the sign-off's
 # voltage files, and a build that has not run the sign-off gets them from a run of its IR check alone. The project's
-# SDCs need the sign-off's helper, so the hand-off takes the stand-alone ones and drops any left by an older hand-off.
+# SDCs need the sign-off's SDC procedures, so the hand-off takes the stand-alone ones and drops any left by an older hand-off.
 HANDOFF := build/handoff
 HANDOFF_IR := $(if $(wildcard $(IR_DIR)/VDD.voltage.csv),$(IR_DIR),build/signoff/handoff/ir)
 .PHONY: handoff

@@ -73,7 +73,7 @@ foreach line [split $text \n] {
     continue
   }
   if {[regexp {/opt/signoff|at_mean_arrival|mean_clock_arrival|reference_pin|\{\*\}\$} $line]} {
-    error "$project_sdc has a line that depends on the sign-off's helper: $line"
+    error "$project_sdc has a line that depends on the sign-off's SDC procedures: $line"
   }
   lappend output $line
 }

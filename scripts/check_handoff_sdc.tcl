@@ -70,7 +70,7 @@ if {[llength $missing]} {
   fail "[join $missing {, }] missing"
 }
 
-# Every hand-off SDC must name its generator on its first line and must not need the sign-off's helper.
+# Every hand-off SDC must name its generator on its first line and must not need the sign-off's SDC procedures.
 set pairs {}
 foreach mode $modes {
   foreach corner $corners {
@@ -91,7 +91,7 @@ foreach mode $modes {
       set readable 0
     }
     if {[regexp -line {^.*(/opt/signoff|at_mean_arrival|mean_clock_arrival|reference_pin).*$} $text line]} {
-      fail "$mode $corner: [dict get $files handoff] depends on the sign-off's helper: $line"
+      fail "$mode $corner: [dict get $files handoff] depends on the sign-off's SDC procedures: $line"
       set readable 0
     }
     if {$readable && ![llength $missing]} { lappend pairs [list $mode $corner] }
