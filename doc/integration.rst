@@ -245,7 +245,7 @@ The views carry no derates, so a chip's own OCV applies to whole arcs, the block
 
 The kit has one extraction rule set, so one SPEF serves both timing corners. The timing views rest on the fakeram Liberty, which has a typical view only, and are estimates where an SRAM is on the path.
 
-The project's own SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) take the mean clock arrival from the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``), which refers every port delay to the register whose arrival is nearest the mean. A chip flow does not have the helper, so the hand-off SDCs stand alone. ``make handoff-sdc`` writes one per mode and corner with ``flow/handoff_sdc.tcl``, which reads the project's SDC on the final database with its parasitics and puts that register's arrival into every port delay as a number. A delay against a reference pin starts from the pin's late arrival in max analysis and from its early arrival in min analysis, so the late arrival is used for ``-max`` and the early one for ``-min``. It is added to the input delays and taken off the output delays, because the neighbour's capture flop is clocked at the same mean arrival. The numbers hold for the block's own tree only, so the clocks in these files are always propagated. The first line of each file names its generator, corner and insertion delays.
+The project's own SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) take the mean clock arrival from the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``), which refer every port delay to the register whose arrival is nearest the mean. A chip flow does not have them, so the hand-off SDCs stand alone. ``make handoff-sdc`` writes one per mode and corner with ``flow/handoff_sdc.tcl``, which reads the project's SDC on the final database with its parasitics and puts that register's arrival into every port delay as a number. A delay against a reference pin starts from the pin's late arrival in max analysis and from its early arrival in min analysis, so the late arrival is used for ``-max`` and the early one for ``-min``. It is added to the input delays and taken off the output delays, because the neighbour's capture flop is clocked at the same mean arrival. The numbers hold for the block's own tree only, so the clocks in these files are always propagated. The first line of each file names its generator, corner and insertion delays.
 
 .. list-table:: insertion delays in the hand-off SDCs, late for -max and early for -min
    :header-rows: 1
