@@ -9,6 +9,15 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
+# SCAN ENABLE
+# The copies of a clock gate take their test enable from the net of the gate they copy, which spreads those nets
+# over the die: 792 test enable pins read up to 1.2 ns of slew at this stage. Both modes hold scan_en and scan_mode
+# constant, and repair skips constant nets, so their case is lifted for one repair_design before the router runs.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # LEAF SLEW
 # The tree stage sizes the leaf gates for skew against placement estimates, and routed leaves read slower edges:
 # a trial read 65.6 ps at the tree stage and 73.7 ps here, and run 018's sign-off read 0.79 times this stage's
@@ -20,7 +29,6 @@ set gate_ladder {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASA
   ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL}
-estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
   set stepped 0
   foreach inst [$block getInsts] {
