@@ -18,6 +18,7 @@ run_signoff() {
   tail -n 1 build/release/signoff.log | grep -q "^SIGNOFF PASS"
 }
 step signoff run_signoff
+step power_census make power-census
 
 # OWN CHECKS
 step floorplan make check-final
