@@ -137,8 +137,8 @@ The grid has M1 rails, VDD and VSS straps in pairs on M5 (0.12 um every 5.4 um, 
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge and ``ring_clk`` on the west edge, and each has its own tree of BUFx4, BUFx8 and BUFx12 in SLVT, built with M5 wire estimates. The tree builder balances the clock gates' subtrees against the ungated registers with delay buffers. Each clock gate is moved to the centroid of the registers it drives before the tree is built, so that its subtree starts among them. Once the tree is built, a register that the tree builder hung on a net that also drives clock buffers is moved to the nearest leaf net below it, and each leaf buffer is moved to the middle of its sinks, since a leaf buffer 55 to 72 um from its registers broke the 60 ps clock-pin slew limit. The SRAMs' clock pins are kept off the tree while it is built. Each then gets its own BUFx4 beside the pin. Of the eight nearest ungated tree nets that drive no register and whose drivers switch 15 to 120 ps ahead of the registers' mean at the fast corner, the one that brings the SRAM clock nearest that mean at both corners feeds the buffer. An SRAM clocked early has its outputs' hold paths shortened, and one clocked late its inputs' hold paths.
+``core_clk`` enters at the middle of the south edge and ``ring_clk`` on the west edge. Every clock gate drives its registers directly, with no buffer between. Before the tree is built each gate is copied until every copy drives one leaf of at most 20 registers within 30 um (x plus y), and the copies share the gate's enable and test enable. Registers without a gate are grouped into leaves the same way, each with a BUFx3 as its leaf driver. The tree builder then works on the two port nets alone, clustering the leaf drivers' clock pins six at a time within 30 um, with BUFx4, BUFx8 and BUFx12 in SLVT and M5 wire estimates. A gate thus leads its registers by its own delay, about 35 ps at SS. The leaf drivers are then resized, a step along a ladder of ICG (or buffer) drive strengths and threshold voltages for each 6 ps that their registers lie from the registers' mean at SS, with a leaf's clock-pin slew held to 64 ps at SS in the tree stage's estimate and to 58 ps before global route. The SRAMs' clock pins are kept off the tree while it is built. Each then gets its own BUFx4 beside the pin. Of the eight nearest ungated tree nets that drive no register and whose drivers switch 15 to 120 ps ahead of the registers' mean at the fast corner, the one that brings the SRAM clock nearest that mean at both corners feeds the buffer. An SRAM clocked early has its outputs' hold paths shortened, and one clocked late its inputs' hold paths.
 
 The constraints are read again once the tree is built, so the port budgets count from the registers' mean clock arrival at each corner. At the tree stage hold is repaired at the fast corner with 5 ps beyond the 8 ps uncertainty. At global route setup is repaired with 20 ps and hold with 10 ps beyond the limits, because extraction read the routed paths up to 24 ps (setup) and 9 ps (hold) worse than the global routes. The SRAM inputs get 15 ps more hold margin there, because extraction moves the SRAM clocks later against their launching registers than the global routes predict.
 
-Scan flops are stitched after global placement. The core flops are cut by height into 15 bands of equal count, and each chain runs east along the lower half of its band and back west along the upper half, so both its ends lie near the scan pins. The ring's 204 flops form chain 15. No chain ends on a synchronizer's first stage. Once the tree is built, each chain is stitched again leaf by leaf, so that neighbouring flops in a chain share a clock leaf wherever the chain's members allow, and hold repair does not have to buffer the skew between leaves on scan links. The first and last flop of each chain, and so its ports and its length, stay as stitched.
+Scan flops are stitched after global placement. The core flops are cut by height into 15 bands of equal count, and each chain runs east along the lower half of its band and back west along the upper half, so both its ends lie near the scan pins. The ring's 204 flops form chain 15. No chain ends on a synchronizer's first stage. Once the tree is built, the core chains are stitched again along one sequence of whole clock leaves, taken in the order the chains first reach them, and the sequence is cut into the chains' lengths. A link then crosses leaves only where a leaf ends or a chain changes, and hold repair does not have to buffer the skew between leaves on scan links. The first and last flop of each chain, and so its ports and its length, stay as stitched, and the ring chain is ordered by leaf on its own.
