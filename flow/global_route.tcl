@@ -12,11 +12,16 @@ set block [ord::get_db_block]
 # SCAN ENABLE
 # The copies of a clock gate take their test enable from the net of the gate they copy, which spreads those nets
 # over the die: 792 test enable pins read up to 1.2 ns of slew at this stage. Both modes hold scan_en and scan_mode
-# constant, and repair skips constant nets, so their case is lifted for one repair_design before the router runs.
+# constant, and repair skips constant nets, so their case is lifted for every repair_design of this stage. Timing
+# repair keeps the case, so the test enables get no hold buffers.
+proc repair_design_all {args} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_design_all
 
 # LEAF SLEW
 # The tree stage sizes the leaf gates for skew against placement estimates, and routed leaves read slower edges:
@@ -67,7 +72,7 @@ write_corner_slack $reports/9_slack_before_repair.txt
 # Each repair moves cells, so the nets they touch are routed again before the next one reads the parasitics.
 # Extracted wires raised slews by up to a third over this stage's estimate on weak drivers with a large fanout, so
 # slew is repaired with a 25% margin (run 009).
-repair_design -slew_margin 25
+repair_design_all -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_design.rpt
@@ -97,7 +102,7 @@ global_route -end_incremental -congestion_report_file $reports/9_congestion_timi
 # Timing repair can leave a net over the slew limit (a BUFx10 from placement that drove 141 loads at 346 ps), and
 # the ECO swaps Vt only, so slew is repaired once more on the repaired netlist.
 estimate_parasitics -global_routing
-repair_design -slew_margin 25
+repair_design_all -slew_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_final.rpt
