@@ -19,3 +19,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 016-clock-leaves,sign-off run,2.9,0,4.3,0,0 judged (103 of 512 windows),14653,leaves at their sinks and global-route margins of 20 ps setup and 10 ps hold; before the ECO -1.2 setup and -2.4 hold; 11 SLVT and 6 RVT swaps; clock-pin slew at TT 47.8 ps; SIGNOFF PASS and own checks pass
 017-grid-changes,global route (grid comparison),20.1,0,8.5,0,not routed,14643,grid before the IR changes (12.5 um M8 and M9 pitch; 6 x 3 bumps; SRAM halo) against the release grid on one netlist; same setup after repair; hold at FF 9.6 against 8.5; M4 to M7 resources within 0.01%; flat-load VDD at clock gates 14.44 against 3.89 mV
 018-release,sign-off run (release),2.9,0,4.3,0,0 judged (103 of 512 windows),14653,clean rebuild of the release commit reproduces run 016; SIGNOFF PASS; 15 of 15 own and hand-off steps; IR at 1.25 times the load 9.84 and 10.88 mV; views within 0.6 ps of the netlist
+019-power-census,measurement of run 018's database,2.9,0,4.3,0,0 judged (103 of 512 windows),14653,clock buffers 13.69 mW and gates 0.15 mW of 44.16 mW (SRAMs' specified 19.6 mW aside); registers' clock pins 7.60 mW; 3054 of 8152 hold buffers on scan links between leaves
+020-leaf-gates,global route (tree trials on run 018's placement),20.1,0,9.9,0,not routed,14208,trial A2: gates copied per leaf of 20 registers within 30 um; register spread at SS 65.0 ps at the tree and 72.1 at global route; gates' lead 33.4 ps; 2214 hold buffers; 93697 cells
