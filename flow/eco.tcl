@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $::env(FLOW_BUILD)/10_detail_route.odb
+read_db $::env(FLOW_BUILD)/10_named.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -10,7 +10,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_BUILD)/10_detail_route.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/10_named.spef
 }
 write_corner_slack $reports/11_slack_before_eco.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_electrical_before_eco.txt
@@ -54,6 +54,28 @@ proc swap_vt {inst vt} {
 }
 
 if {$missed} {
+  # SLEW
+  # The driver of a net that is over a slew limit goes to SLVT. Run 021's routed database left 65 pins of BUFx24
+  # nets at up to 347 ps and a few test enable pins at 333 ps, against 320 ps.
+  set swapped_slew 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set report $reports/11_slew_pass$pass.txt
+    report_check_types -max_slew -violators > $report
+    set handle [open $report]
+    set pins [lmap line [split [read $handle] \n] {
+      if {![string match *VIOLATED* $line]} continue
+      lindex $line 0
+    }]
+    close $handle
+    if {![llength $pins]} break
+    foreach name [lsort -unique $pins] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+        incr swapped_slew [swap_vt [get_cells -of_objects $driver] SL]
+      }
+    }
+  }
+  puts "ECO $swapped_slew drivers to SLVT for slew"
+
   # SETUP
   # Cells on paths under the target at SS go to SLVT.
   set swapped_setup 0

@@ -57,8 +57,9 @@ HASH_cts = $(FLOW_BUILD)/7_detail_place.odb flow/cts.tcl flow/path_summary.tcl f
 HASH_global_route = $(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/path_summary.tcl flow/clock_report.tcl \
   constraints/func.sdc $(STAGE_CORNERS)
 HASH_detail_route = $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl flow/settings.tcl
-HASH_route_spef = $(FLOW_BUILD)/10_detail_route.odb flow/extract.tcl flow/settings.tcl
-HASH_eco = $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef flow/eco.tcl constraints/func.sdc \
+HASH_net_names = $(FLOW_BUILD)/10_detail_route.odb flow/net_names.tcl flow/settings.tcl
+HASH_route_spef = $(FLOW_BUILD)/10_named.odb flow/extract.tcl flow/settings.tcl
+HASH_eco = $(FLOW_BUILD)/10_named.odb $(FLOW_BUILD)/10_named.spef flow/eco.tcl constraints/func.sdc \
   $(STAGE_CORNERS)
 HASH_final = $(FLOW_BUILD)/11_eco.odb flow/final.tcl $(STAGE_COMMON)
 HASH_final_spef = $(FLOW_BUILD)/final.odb flow/extract.tcl flow/settings.tcl
@@ -85,8 +86,9 @@ $(STAMPS)/detail_place.sha: | $(FLOW_BUILD)/6_scan_stitch.odb
 $(STAMPS)/cts.sha: | $(FLOW_BUILD)/7_detail_place.odb
 $(STAMPS)/global_route.sha: | $(FLOW_BUILD)/8_cts.odb
 $(STAMPS)/detail_route.sha: | $(FLOW_BUILD)/9_global_route.odb
-$(STAMPS)/route_spef.sha: | $(FLOW_BUILD)/10_detail_route.odb
-$(STAMPS)/eco.sha: | $(FLOW_BUILD)/10_detail_route.spef
+$(STAMPS)/net_names.sha: | $(FLOW_BUILD)/10_detail_route.odb
+$(STAMPS)/route_spef.sha: | $(FLOW_BUILD)/10_named.odb
+$(STAMPS)/eco.sha: | $(FLOW_BUILD)/10_named.spef
 $(STAMPS)/final.sha: | $(FLOW_BUILD)/11_eco.odb
 $(STAMPS)/final_spef.sha: | $(FLOW_BUILD)/final.odb
 $(STAMPS)/final_reports.sha: | $(FLOW_BUILD)/final.spef
@@ -127,8 +129,10 @@ $(FLOW_BUILD)/9_global_route.odb: $(STAMPS)/global_route.sha
 	$(call RUN_STAGE,global_route)
 $(FLOW_BUILD)/10_detail_route.odb: $(STAMPS)/detail_route.sha
 	$(call RUN_STAGE,detail_route)
-$(FLOW_BUILD)/10_detail_route.spef: $(STAMPS)/route_spef.sha
-	export EXTRACT_DB=$(FLOW_BUILD)/10_detail_route.odb EXTRACT_SPEF=$@; $(call RUN_STAGE,extract,extract_route)
+$(FLOW_BUILD)/10_named.odb: $(STAMPS)/net_names.sha
+	$(call RUN_STAGE,net_names)
+$(FLOW_BUILD)/10_named.spef: $(STAMPS)/route_spef.sha
+	export EXTRACT_DB=$(FLOW_BUILD)/10_named.odb EXTRACT_SPEF=$@; $(call RUN_STAGE,extract,extract_route)
 $(FLOW_BUILD)/11_eco.odb: $(STAMPS)/eco.sha
 	$(call RUN_STAGE,eco)
 
