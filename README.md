@@ -4,55 +4,85 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 ![Routed rosalind_ilp: SRAMs along the north edge, bus pins on the south edge, ring and scan pins on the west edge](runs/routed.png)
 
+## Release 1.1
+
+Release 1.1 is commit @@COMMIT. It recovers power and area in the clock tree and hold repair on the RTL, outline and
+limits of release 1.0, with the testbench and its cases locked. @@VERDICT
+
+| recovery target | release 1.0 | bar | release 1.1 | run |
+|---|---|---|---|---|
+| power, power-virus run at TT (sign-off) | 63.8 mW | 60.0 mW | @@POWER | runs/021-release.rst |
+| clock network power (sign-off) | 13.8 mW | 11.0 mW | @@CLOCKPOWER | runs/021-release.rst |
+| cells at global route, fill aside (clock report) | 100,157 | 95,000 | @@CELLS | runs/021-release.rst |
+| hold buffers at the tree and global route | 8,152 | 4,000 | @@HOLD | runs/021-release.rst |
+| core_clk register skew at SS | 88.8 ps (tree stage), 87.6 ps (sign-off) | 60 ps | @@SKEW | runs/021-release.rst |
+| clock gates' mean lead over their registers at SS (clock report) | 83.9 ps | 50 ps | @@LEAD | runs/021-release.rst |
+| scan links across clock leaves (clock report) | 4,264 | 2,500 | @@LINKS | runs/021-release.rst |
+| setup at SS after the ECO (sign-off) | +2.9 ps | +2.9 ps | @@SETUP | runs/021-release.rst |
+| hold at FF after the ECO (sign-off) | +4.3 ps | +4.3 ps | @@HOLDSLACK | runs/021-release.rst |
+| clock-pin slew at TT (sign-off) | 47.8 ps | 60 ps | @@SLEW | runs/021-release.rst |
+| port registers from the mean (sign-off) | 35.5 ps | 45.5 ps (5%) | @@PORTSKEW | runs/021-release.rst |
+| SLVT share | 10.2% | 25% | @@SLVT | runs/021-release.rst |
+| IR per rail at 1.25 times the load, VDD / VSS | 9.84 / 10.88 mV | 21 mV | @@IR | runs/021-release.rst |
+| IR at clock cells, same load | 9.84 / 10.88 mV | 14 mV | @@IRCLOCK | runs/021-release.rst |
+
+The chains stay balanced (chains 0 and 7 hold 1,197 flops, chains 1 to 14 hold 1,198, and chain 15 on ring_clk
+holds 204), and the uncertainty, OCV derates and global-route margins are those of release 1.0.
+
+How the power was recovered (runs/019-power-census.rst, runs/020-leaf-gates.rst):
+
+- Each clock gate is copied until every copy drives a leaf of at most 20 registers within 30 um directly. The
+  tree builder balances only the leaf drivers' clock pins, so the buffer trees below the gates are gone and a gate
+  leads its registers by its own delay.
+- The leaf drivers are sized along a ladder of ICG or buffer drives and threshold voltages toward the registers'
+  mean at SS, with the clock-pin slew held in bounds.
+- The scan chains are cut from one sequence of whole clock leaves, so a scan link crosses leaves only where a leaf
+  ends.
+- The ECO holds setup to 4 ps and hold to 5 ps, so that no timing is given away against release 1.0.
+
 ## Release 1.0
 
-Release 1.0 is commit 45fbcf4, and it is signed off. Its build started from an empty folder: a clean checkout of
-commit 5d6e7c0, whose flow stages the release commit leaves unchanged, built synthesis to GDS, and the release
-commit then rewrote the timing views and the abstract. On that build `make signoff` gave
-`SIGNOFF PASS rosalind_ilp: 27 passed`, and all 15 steps of `scripts/signoff.sh` passed: the build, the sign-off,
-the floorplan, clock-IR, scan shift and reset checks, the two hand-off checks, a run of each of these six checks on
-its broken input, which must fail, and `make handoff`. `signoff run signoff/rosalind_ilp.toml --release` on the same build gave
-`SIGNOFF PASS rosalind_ilp: 28 passed`, its record check included (runs/018-release.rst). The lock check was not
-applicable in that checkout, which lies outside the project's folder, and `signoff lock` in the project's own
-checkout gives `LOCK PASS`. `signoff/pending` is empty. The rebuild gave the same DEF and netlist as run 016, and
-KLayout finds the two GDS files identical, so the flow repeats exactly at 8 threads. `make handoff` builds the views
-that doc/integration.rst describes.
+Release 1.0 is commit 45fbcf4, and it is signed off (runs/018-release.rst). A checkout of that commit builds it as it
+was with `make signoff`. Its build started from an empty folder and gave `SIGNOFF PASS rosalind_ilp: 27 passed` with
+all 15 steps of `scripts/signoff.sh`, and `SIGNOFF PASS rosalind_ilp: 28 passed` with `--release`. The rebuild gave
+the same DEF and netlist as run 016, and KLayout finds the two GDS files identical, so the flow repeats exactly at
+8 threads.
 
 ## Targets and results
 
-The figures come from the release run (runs/018-release.rst), which rebuilt the RTL of commit 9cf11a4 with the
-flow of commit 45fbcf4 from synthesis to GDS in a clean folder. Figures that involve an SRAM's timing or
-power rest on the kit's typical-only fakeram Liberty and the specification's macro power, and are estimates.
+Release 1.0's figures come from its release run (runs/018-release.rst) and release 1.1's from its own
+(runs/021-release.rst). Both build the RTL of commit 9cf11a4. Figures that involve an SRAM's timing or power rest
+on the kit's typical-only fakeram Liberty and the specification's macro power, and are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | runs/018-release.rst |
-| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | runs/018-release.rst |
-| slew | 320 ps (Liberty) | 0 pins over at every corner | runs/018-release.rst |
-| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | runs/018-release.rst |
-| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | runs/018-release.rst |
-| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | runs/018-release.rst |
-| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | runs/018-release.rst |
-| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/018-release.rst |
-| static IR per rail, TT 0.70 V, 1.25 times the power-virus load | 3% (21 mV) | VDD 9.84 mV, VSS 10.88 mV, estimate | runs/018-release.rst, maps runs/ir_VDD.png and runs/ir_VSS.png |
-| static IR at clock buffers and gates, same load | 2% (14 mV) | VDD 9.84 mV, VSS 10.88 mV | runs/018-release.rst |
-| the same at the unscaled load, as the sign-off checks it | 2.4% (16.8 mV) per rail | VDD 7.87 mV, VSS 8.70 mV, at clock cells the same | runs/018-release.rst |
-| no timing lost to the grid changes | none | none at global route: the same setup, hold, cells and M4 to M7 track use with the grid before its IR changes | runs/017-grid-changes.rst |
-| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | runs/018-release.rst |
-| sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | bench run sustained |
-| macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
-| motion response | exactly 5 cycles | 5 cycles, checked on every response | bench runs motion, power_virus |
-| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | runs/018-release.rst |
-| standard-cell area | about 8,000 um2 | 14,653 um2 | runs/018-release.rst |
-| outline | 2:1 at 53% utilization | 314.82 x 157.41 um die, 53.75% at the floorplan | runs/012-rtl-proof.rst |
-| SLVT share | at most 25% of cells | 10.2% | runs/018-release.rst |
-| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | runs/018-release.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | runs/018-release.rst |
-| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | runs/018-release.rst |
-| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist | runs/018-release.rst |
-| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | runs/018-release.rst |
-| timing views against the block's own timing | not specified | every port within 0.6 ps for setup and hold at SS and FF | runs/018-release.rst |
-| abstract against the layout | not specified | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | runs/018-release.rst |
+| target | specification | release 1.0 | release 1.1 | run of release 1.1 |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | @@ | runs/021-release.rst |
+| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | @@ | runs/021-release.rst |
+| slew | 320 ps (Liberty) | 0 pins over at every corner | @@ | runs/021-release.rst |
+| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | @@ | runs/021-release.rst |
+| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | @@ | runs/021-release.rst |
+| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | @@ | runs/021-release.rst |
+| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | @@ | runs/021-release.rst |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | @@ | runs/021-release.rst |
+| static IR per rail, TT 0.70 V, 1.25 times the power-virus load | 3% (21 mV) | VDD 9.84 mV, VSS 10.88 mV, estimate | @@ | runs/021-release.rst |
+| static IR at clock buffers and gates, same load | 2% (14 mV) | VDD 9.84 mV, VSS 10.88 mV | @@ | runs/021-release.rst |
+| the same at the unscaled load, as the sign-off checks it | 2.4% (16.8 mV) per rail | VDD 7.87 mV, VSS 8.70 mV, at clock cells the same | @@ | runs/021-release.rst |
+| no timing lost to the grid changes | none | none at global route: the same setup, hold, cells and M4 to M7 track use with the grid before its IR changes | none at global route: the same setup, hold, cells and M4 to M7 track use with the grid before its IR changes | runs/017-grid-changes.rst |
+| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | @@ | runs/021-release.rst |
+| sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | 96.0 cycles | bench run sustained |
+| macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
+| motion response | exactly 5 cycles | 5 cycles, checked on every response | 5 cycles, checked on every response | bench runs motion, power_virus |
+| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | @@ | runs/021-release.rst |
+| standard-cell area | about 8,000 um2 | 14,653 um2 | @@ | runs/021-release.rst |
+| outline | 2:1 at 53% utilization | 314.82 x 157.41 um die, 53.75% at the floorplan | 314.82 x 157.41 um die, 53.75% at the floorplan | runs/012-rtl-proof.rst |
+| SLVT share | at most 25% of cells | 10.2% | @@ | runs/021-release.rst |
+| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | 99.6% lines, 99.6% branches | runs/018-release.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | runs/018-release.rst |
+| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | @@ | runs/021-release.rst |
+| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist | @@ | runs/021-release.rst |
+| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | @@ | runs/021-release.rst |
+| timing views against the block's own timing | not specified | every port within 0.6 ps for setup and hold at SS and FF | @@ | runs/021-release.rst |
+| abstract against the layout | not specified | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | @@ | runs/021-release.rst |
 
 ## Closed and open
 
