@@ -104,9 +104,9 @@ Power
 
 The block has one supply, VDD and VSS, and no other supply pins. It is fed from the bumps through its own M9 straps. The bumps are a checkerboard of 16 um pads at a 50 um pitch, centred on the die. Bump centres lie at x = 7.41 + 50i um (i = 0 to 6) and y = 3.705 + 50j um (j = 0 to 3) from the die's lower-left corner, VDD where i + j is even, so the outer pads straddle the block's edge. The chip's bump array must have this pitch and phase over the block, since every feed point of the grid lies under one of these pads.
 
-Under the power-virus run at TT, 0.70 V, the block draws 63.8 mW: 20.9 mW in the SRAMs, whose specified macro power is 19.6 mW, 13.8 mW in the clock network and the rest in the logic (runs/018-release.rst). Static drop from the bump pads to the cells is given below at the specification's load, 1.25 times the power-virus load. Static drop is linear in the load, so these are the sign-off's drops at the unscaled load times 1.25.
+Under the power-virus run at TT, 0.70 V, the block draws 60.5 mW: 21.0 mW in the SRAMs, whose specified macro power is 19.6 mW, 9.9 mW in the clock network and the rest in the logic (runs/021-release.rst). Static drop from the bump pads to the cells is given below at the specification's load, 1.25 times the power-virus load. Static drop is linear in the load, so these are the sign-off's drops at the unscaled load times 1.25.
 
-.. list-table:: static drop at 1.25 times the power-virus load, runs/018-release.rst
+.. list-table:: static drop at 1.25 times the power-virus load, runs/021-release.rst
    :header-rows: 1
 
    * - rail
@@ -115,15 +115,15 @@ Under the power-virus run at TT, 0.70 V, the block draws 63.8 mW: 20.9 mW in the
      - specification
      - left for the chip, bump to block
    * - VDD
-     - 9.84 mV
-     - 9.84 mV
+     - 10.70 mV
+     - 10.70 mV
      - 21 mV, 14 mV at clock cells
-     - 4.1 mV
+     - 3.3 mV
    * - VSS
-     - 10.88 mV
-     - 10.88 mV
+     - 10.75 mV
+     - 10.75 mV
      - 21 mV, 14 mV at clock cells
-     - 3.1 mV
+     - 3.2 mV
 
 The specification's limits cover the whole path from the bump to the cell, so any drop that the chip adds in its bumps and package must fit in the last column. The worst point of each rail is a clock cell, so the clock-cell limit is the one that binds. The maps ``ir_VDD.png`` and ``ir_VSS.png`` in the hand-off show both rails with the pads and SRAMs. The SRAMs are analysed at the specification's 2.0 mW per 256x128 and 64x256 and 1.2 mW per 128x64, spread over each footprint.
 
@@ -132,7 +132,7 @@ Clocks and resets
 
 ``core_clk`` is 909 ps in the functional mode. ``ring_clk`` is 10 ns and has no phase relation to it. In the shift mode both run at 100 MHz. The block has its own clock trees, and the chip's tree ends at the clock pins. The insertion delay below is the mean clock arrival at the block's port registers, counted from the clock pin, which the chip's tree should balance against.
 
-.. list-table:: clock insertion delay at the port registers, runs/018-release.rst
+.. list-table:: clock insertion delay at the port registers, runs/021-release.rst
    :header-rows: 1
 
    * - clock
@@ -140,13 +140,13 @@ Clocks and resets
      - TT, 0.70 V
      - FF
    * - core_clk
-     - 338 ps
-     - 259 ps
-     - 216 ps
+     - 271 ps
+     - 207 ps
+     - 172 ps
    * - ring_clk
-     - 114 ps
      - 86 ps
-     - 71 ps
+     - 64 ps
+     - 52 ps
 
 The port budgets are counted from that mean arrival, so a path from a neighbour's flop to the block's port register meets the budget when the neighbour's launch and the block's capture clocks arrive together. The spread of arrival over the port registers is at most 35.5 ps, within the 5% of the period that the specification allows.
 

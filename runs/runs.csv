@@ -21,3 +21,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018-release,sign-off run (release),2.9,0,4.3,0,0 judged (103 of 512 windows),14653,clean rebuild of the release commit reproduces run 016; SIGNOFF PASS; 15 of 15 own and hand-off steps; IR at 1.25 times the load 9.84 and 10.88 mV; views within 0.6 ps of the netlist
 019-power-census,measurement of run 018's database,2.9,0,4.3,0,0 judged (103 of 512 windows),14653,clock buffers 13.69 mW and gates 0.15 mW of 44.16 mW (SRAMs' specified 19.6 mW aside); registers' clock pins 7.60 mW; 3054 of 8152 hold buffers on scan links between leaves
 020-leaf-gates,global route (tree trials on run 018's placement),20.1,0,9.9,0,not routed,14208,trial A2: gates copied per leaf of 20 registers within 30 um; register spread at SS 65.0 ps at the tree and 72.1 at global route; gates' lead 33.4 ps; 2214 hold buffers; 93697 cells
+021-release,sign-off run (release 1.1 candidate),5.6,0,5.5,0,0 judged (103 of 512 windows),14275,leaf clock gates; SIGNOFF FAIL on electrical only (57 pins of one net up to 345 ps at FF and 2 test enable pins up to 323 ps at TT); power 60.5 mW with clock 9.9 mW; core_clk skew 57.8 ps; 2242 hold buffers; 93847 cells at global route; 394 SLVT and 4 RVT ECO swaps
