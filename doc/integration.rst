@@ -247,7 +247,7 @@ The kit has one extraction rule set, so one SPEF serves both timing corners. The
 
 The project's own SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) take the mean clock arrival from the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``), which refer every port delay to the register whose arrival is nearest the mean. A chip flow does not have them, so the hand-off SDCs stand alone. ``make handoff-sdc`` writes one per mode and corner with ``flow/handoff_sdc.tcl``, which reads the project's SDC on the final database with its parasitics and puts that register's arrival into every port delay as a number. A delay against a reference pin starts from the pin's late arrival in max analysis and from its early arrival in min analysis, so the late arrival is used for ``-max`` and the early one for ``-min``. It is added to the input delays and taken off the output delays, because the neighbour's capture flop is clocked at the same mean arrival. The numbers hold for the block's own tree only, so the clocks in these files are always propagated. The first line of each file names its generator, corner and insertion delays.
 
-.. list-table:: insertion delays in the hand-off SDCs, late for -max and early for -min
+.. list-table:: insertion delays in the hand-off SDCs of runs/021-release.rst, late for -max and early for -min
    :header-rows: 1
 
    * - clock
@@ -258,27 +258,27 @@ The project's own SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) 
      - FF early
    * - core_clk
      - functional
-     - 360.903 ps
-     - 315.071 ps
-     - 229.779 ps
-     - 201.559 ps
+     - 289.552 ps
+     - 251.639 ps
+     - 184.259 ps
+     - 160.153 ps
    * - ring_clk
      - functional
-     - 122.833 ps
-     - 105.182 ps
-     - 76.364 ps
-     - 66.647 ps
+     - 92.754 ps
+     - 78.464 ps
+     - 55.320 ps
+     - 48.021 ps
    * - core_clk
      - shift
-     - 376.492 ps
-     - 332.271 ps
-     - 248.434 ps
-     - 219.689 ps
+     - 285.303 ps
+     - 247.783 ps
+     - 180.384 ps
+     - 158.171 ps
    * - ring_clk
      - shift
-     - 121.727 ps
-     - 104.453 ps
-     - 76.364 ps
-     - 66.414 ps
+     - 93.335 ps
+     - 78.799 ps
+     - 55.320 ps
+     - 48.021 ps
 
-The shift mode opens every clock gate, so its arrivals differ from the functional mode's. ``make check-handoff-sdc`` times every port of the final netlist with its parasitics under each hand-off SDC and under the project's SDC of the same mode, setup and hold, rising and falling, and fails if any slack differs by more than 1 ps.
+The shift mode opens every clock gate and the reference register differs, so its arrivals differ from the functional mode's. ``make check-handoff-sdc`` times every port of the final netlist with its parasitics under each hand-off SDC and under the project's SDC of the same mode, setup and hold, rising and falling, and fails if any slack differs by more than 1 ps.

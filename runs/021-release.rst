@@ -45,6 +45,17 @@ after routing it read 345 ps. The ECO took its driver to SLVT, which gained 1.4 
 two copies of one gate, 2 to 3 ps over. Each needs a buffer on the routed database with incremental routing, which
 was not run in this release. Every other check of the command passed. The row stands in ``tb/pending``.
 
+Own checks
+----------
+
+Every step of ``scripts/signoff.sh`` but the sign-off passed: the floorplan check on the final database, the
+clock-cell IR check (VDD 8.56 mV and VSS 8.60 mV at the worst clock cell unscaled, 10.70 and 10.75 mV at 1.25 times
+the load), the scan shift through all 16 chains (1,197 and 1,198 flops, 204 on ring_clk), the reset check (15 of 15
+control bits known), the LEF and views checks (every port group within 0.4 ps), the new hand-off SDC check (6,384
+port slacks within 0.001 ps of the project's SDCs), each check's broken case, the power census and
+``make handoff``. With the slew row in ``tb/pending``, ``signoff run --only electrical`` with its own output folder
+ends ``open: electrical``.
+
 Results
 -------
 

@@ -6,25 +6,32 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 ## Release 1.1
 
-Release 1.1 is commit @@COMMIT. It recovers power and area in the clock tree and hold repair on the RTL, outline and
-limits of release 1.0, with the testbench and its cases locked. @@VERDICT
+Release 1.1 is built by commit 59c4568, whose flow later commits leave unchanged, and it is not signed off. Its
+sign-off run gave
+`SIGNOFF FAIL rosalind_ilp (not signed off): 26 passed; failed: electrical` (runs/021-release.rst). After routing,
+57 load pins of one 113-load data net read up to 345 ps of slew at FF, and two test enable pins 322 to 323 ps at SS
+and TT, against 320 ps. Every other check of the command passed. The row stands in `tb/pending`, and a run of the electrical check with it
+ends `open: electrical`. `signoff lock` in the project's own checkout gives `LOCK PASS` against the locked
+testbench. Release 1.0 stays the signed-off release. Release 1.1 recovers power and area in the clock tree and hold repair on the RTL,
+outline and limits of release 1.0, with the testbench and its cases locked, and meets every recovery target but
+power, which it misses by 0.5 mW.
 
 | recovery target | release 1.0 | bar | release 1.1 | run |
 |---|---|---|---|---|
-| power, power-virus run at TT (sign-off) | 63.8 mW | 60.0 mW | @@POWER | runs/021-release.rst |
-| clock network power (sign-off) | 13.8 mW | 11.0 mW | @@CLOCKPOWER | runs/021-release.rst |
-| cells at global route, fill aside (clock report) | 100,157 | 95,000 | @@CELLS | runs/021-release.rst |
-| hold buffers at the tree and global route | 8,152 | 4,000 | @@HOLD | runs/021-release.rst |
-| core_clk register skew at SS | 88.8 ps (tree stage), 87.6 ps (sign-off) | 60 ps | @@SKEW | runs/021-release.rst |
-| clock gates' mean lead over their registers at SS (clock report) | 83.9 ps | 50 ps | @@LEAD | runs/021-release.rst |
-| scan links across clock leaves (clock report) | 4,264 | 2,500 | @@LINKS | runs/021-release.rst |
-| setup at SS after the ECO (sign-off) | +2.9 ps | +2.9 ps | @@SETUP | runs/021-release.rst |
-| hold at FF after the ECO (sign-off) | +4.3 ps | +4.3 ps | @@HOLDSLACK | runs/021-release.rst |
-| clock-pin slew at TT (sign-off) | 47.8 ps | 60 ps | @@SLEW | runs/021-release.rst |
-| port registers from the mean (sign-off) | 35.5 ps | 45.5 ps (5%) | @@PORTSKEW | runs/021-release.rst |
-| SLVT share | 10.2% | 25% | @@SLVT | runs/021-release.rst |
-| IR per rail at 1.25 times the load, VDD / VSS | 9.84 / 10.88 mV | 21 mV | @@IR | runs/021-release.rst |
-| IR at clock cells, same load | 9.84 / 10.88 mV | 14 mV | @@IRCLOCK | runs/021-release.rst |
+| power, power-virus run at TT (sign-off) | 63.8 mW | 60.0 mW | 60.50 mW, missed by 0.5 mW | runs/021-release.rst |
+| clock network power (sign-off) | 13.8 mW | 11.0 mW | 9.94 mW | runs/021-release.rst |
+| cells at global route, fill aside (clock report) | 100,157 | 95,000 | 93,847 | runs/021-release.rst |
+| hold buffers at the tree and global route | 8,152 | 4,000 | 2,242 (1,013 and 1,229) | runs/021-release.rst |
+| core_clk register skew at SS | 88.8 ps (tree stage), 87.6 ps (sign-off) | 60 ps | 58.1 ps (tree stage), 57.8 ps (sign-off) | runs/021-release.rst |
+| clock gates' mean lead over their registers at SS (clock report) | 83.9 ps | 50 ps | 33.4 ps | runs/021-release.rst |
+| scan links across clock leaves (clock report) | 4,264 | 2,500 | 1,534 | runs/021-release.rst |
+| setup at SS after the ECO (sign-off) | +2.9 ps | +2.9 ps | +5.6 ps | runs/021-release.rst |
+| hold at FF after the ECO (sign-off) | +4.3 ps | +4.3 ps | 2,242 (1,013 and 1,229)SLACK | runs/021-release.rst |
+| clock-pin slew at TT (sign-off) | 47.8 ps | 60 ps | 46.6 ps | runs/021-release.rst |
+| port registers from the mean (sign-off) | 35.5 ps | 45.5 ps (5%) | 29.3 ps | runs/021-release.rst |
+| SLVT share | 10.2% | 25% | 9.0% | runs/021-release.rst |
+| IR per rail at 1.25 times the load, VDD / VSS | 9.84 / 10.88 mV | 21 mV | 10.70 / 10.75 mV | runs/021-release.rst |
+| IR at clock cells, same load, VDD / VSS | 9.84 / 10.88 mV | 14 mV | 10.70 / 10.75 mV | runs/021-release.rst |
 
 The chains stay balanced (chains 0 and 7 hold 1,197 flops, chains 1 to 14 hold 1,198, and chain 15 on ring_clk
 holds 204), and the uncertainty, OCV derates and global-route margins are those of release 1.0.
@@ -56,51 +63,61 @@ on the kit's typical-only fakeram Liberty and the specification's macro power, a
 
 | target | specification | release 1.0 | release 1.1 | run of release 1.1 |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | @@ | runs/021-release.rst |
-| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | @@ | runs/021-release.rst |
-| slew | 320 ps (Liberty) | 0 pins over at every corner | @@ | runs/021-release.rst |
-| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | @@ | runs/021-release.rst |
-| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | @@ | runs/021-release.rst |
-| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | @@ | runs/021-release.rst |
-| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | @@ | runs/021-release.rst |
-| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | @@ | runs/021-release.rst |
-| static IR per rail, TT 0.70 V, 1.25 times the power-virus load | 3% (21 mV) | VDD 9.84 mV, VSS 10.88 mV, estimate | @@ | runs/021-release.rst |
-| static IR at clock buffers and gates, same load | 2% (14 mV) | VDD 9.84 mV, VSS 10.88 mV | @@ | runs/021-release.rst |
-| the same at the unscaled load, as the sign-off checks it | 2.4% (16.8 mV) per rail | VDD 7.87 mV, VSS 8.70 mV, at clock cells the same | @@ | runs/021-release.rst |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | +5.6 ps (-33.4 ps before the ECO's 394 SLVT and 4 RVT swaps) | runs/021-release.rst |
+| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | +5.5 ps at FF, +22.8 ps at SS | runs/021-release.rst |
+| slew | 320 ps (Liberty) | 0 pins over at every corner | not met: 57 pins of one net up to 345 ps at FF, 2 test enable pins up to 323 ps at TT (tb/pending) | runs/021-release.rst |
+| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | 46.6 ps | runs/021-release.rst |
+| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | 29.3 ps at most | runs/021-release.rst |
+| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | passes; 10 of 57,241 compare points rest on random cycles | runs/021-release.rst |
+| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | 0 opens, 0 shorts, 0 rule violations; 892,087 um of wire | runs/021-release.rst |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/021-release.rst |
+| static IR per rail, TT 0.70 V, 1.25 times the power-virus load | 3% (21 mV) | VDD 9.84 mV, VSS 10.88 mV, estimate | VDD 10.70 mV, VSS 10.75 mV, estimate | runs/021-release.rst |
+| static IR at clock buffers and gates, same load | 2% (14 mV) | VDD 9.84 mV, VSS 10.88 mV | VDD 10.70 mV, VSS 10.75 mV | runs/021-release.rst |
+| the same at the unscaled load, as the sign-off checks it | 2.4% (16.8 mV) per rail | VDD 7.87 mV, VSS 8.70 mV, at clock cells the same | VDD 8.56 mV, VSS 8.60 mV, at clock cells the same | runs/021-release.rst |
 | no timing lost to the grid changes | none | none at global route: the same setup, hold, cells and M4 to M7 track use with the grid before its IR changes | none at global route: the same setup, hold, cells and M4 to M7 track use with the grid before its IR changes | runs/017-grid-changes.rst |
-| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | @@ | runs/021-release.rst |
+| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | 60.5 mW, of which SRAMs 21.0 mW (specified 19.6 mW) and clock 9.9 mW | runs/021-release.rst |
 | sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | 96.0 cycles | bench run sustained |
 | macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
 | motion response | exactly 5 cycles | 5 cycles, checked on every response | 5 cycles, checked on every response | bench runs motion, power_virus |
-| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | @@ | runs/021-release.rst |
-| standard-cell area | about 8,000 um2 | 14,653 um2 | @@ | runs/021-release.rst |
+| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | 90,122 synthesized, 93,847 at global route (fill aside) | runs/021-release.rst |
+| standard-cell area | about 8,000 um2 | 14,653 um2 | 14,275 um2 | runs/021-release.rst |
 | outline | 2:1 at 53% utilization | 314.82 x 157.41 um die, 53.75% at the floorplan | 314.82 x 157.41 um die, 53.75% at the floorplan | runs/012-rtl-proof.rst |
-| SLVT share | at most 25% of cells | 10.2% | @@ | runs/021-release.rst |
-| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | 99.6% lines, 99.6% branches | runs/018-release.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | runs/018-release.rst |
-| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | @@ | runs/021-release.rst |
-| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist | @@ | runs/021-release.rst |
-| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | @@ | runs/021-release.rst |
-| timing views against the block's own timing | not specified | every port within 0.6 ps for setup and hold at SS and FF | @@ | runs/021-release.rst |
-| abstract against the layout | not specified | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | @@ | runs/021-release.rst |
+| SLVT share | at most 25% of cells | 10.2% | 9.0% | runs/021-release.rst |
+| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | 99.6% lines, 99.6% branches | runs/021-release.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | runs/021-release.rst |
+| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | 18 of 18, synthesized and final netlists | runs/021-release.rst |
+| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist | 16 of 16 chains, 18,172 flops, final netlist | runs/021-release.rst |
+| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | 15 of 15 control bits known, final netlist | runs/021-release.rst |
+| timing views against the block's own timing | not specified | every port within 0.6 ps for setup and hold at SS and FF | every port group within 0.4 ps for setup and hold at SS and FF | runs/021-release.rst |
+| abstract against the layout | not specified | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | runs/021-release.rst |
+| hand-off SDCs against the project's SDCs | not specified | not checked | every port's setup and hold slack within 0.001 ps in both modes at SS and FF | runs/021-release.rst |
 
 ## Closed and open
 
-Closed in this release: the function (bench, coverage, mutants, equivalence, the register proof), timing at both
-corners in both modes, slew, port skew, placement, routing, DRC and LVS, static IR at the specified load on both
-rails and at every clock cell, the power grid without timing cost, the scan chains and the reset behaviour, and the
-hand-off views with their checks.
+Closed in release 1.1: the function (bench, coverage, mutants, equivalence, the register proof), timing at both
+corners in both modes with more slack than release 1.0, clock-pin slew, port skew, placement, routing, DRC and LVS,
+static IR at the specified load, the scan chains and the reset behaviour, the hand-off views and stand-alone SDCs
+with their checks, and every recovery target but power.
 
 Open, each with its figure:
 
-- DRC ran on 103 of the die's 512 windows in the sign-off. Three more draws of 103 windows (`--seed` 11, 12 and 13)
-  passed too, so at most 412 windows have been checked and at least 100 have not.
-- The next states of 10 of 18,478 registers rest on 64 random runs of 20,000 cycles, not on a full proof.
-- The clock gates lead their registers by about 88 ps at SS, and 4,264 of 18,156 scan links cross clock leaves,
-  because chains keep their band membership. Timing closes with both, at the cost of hold buffers.
-- The ECO stage repairs by Vt swaps only. ECO insertion with incremental routing was not tried, since run 009's
-  attempt made the router rework the whole die.
-- The grid comparison stops at global route. The earlier grid was not routed or signed off.
+- Slew after routing (the sign-off's electrical check, so release 1.1 is not signed off): one data net of 113 loads
+  driven by a placement repair buffer reads up to 345 ps at FF at 57 of its pins, and two test enable pins of the
+  copied clock gates read up to 323 ps at TT, against 320 ps. Global route estimated both under the limit with its
+  25% margin, and an SLVT driver gained 1.4 ps. A buffer ECO with incremental routing on these nets is the next
+  step.
+- Power at the power-virus load is 60.5 mW against the recovery bar of 60.0 mW. The clock network fell from 13.8 to
+  9.9 mW, and the other logic and the registers rose by 1.3 mW with 13% more wire. Only this one routed attempt was
+  made on power. We read the scan links, which are also the flops' functional QN nets and now follow the order of
+  leaves rather than distance, and the enable wires of the 1,209 gate copies as the causes (runs/021-release.rst).
+- Routed setup came out 33 ps below global route, and the ECO needed 394 SLVT swaps, against 17 in release 1.0.
+- The tree stage names each leaf net after its driver, and `flow/net_names.tcl` renames them after routing so that
+  the SPEF maps them apart.
+- DRC ran on 103 of the die's 512 windows in the sign-off. Release 1.0's GDS passed three more draws; release 1.1's
+  had none.
+- The next states of 10 of 57,241 compare points rest on random runs of 20,000 cycles, not on a full proof.
+- The ECO stage repairs by Vt swaps only.
+- The grid comparison stops at global route (runs/017-grid-changes.rst).
 - The min views lower each output's arcs by a gap measured at 5 fF and ideal input transitions, and the views were
   compared with the netlist at that load only. They were read back with OpenSTA and OpenROAD, and no other tool.
 - Surviving mutants, each with its reason. Default draw: the load condition of the motion write buffer's done
@@ -113,7 +130,7 @@ Open, each with its figure:
 ## Deviations from the plan
 
 - The upsampler's bottom border repeats the macroblock's last row, so enhancement luma rows 23 to 31 and chroma rows 13 to 15 of every macroblock above the last row differ from whole-picture resampling (design review R1). The specification states this as the block's output, and `python3 model/ilp_model.py r1 CASE` counts the differing samples.
-- The requirements estimated about 48,000 placed cells. The specification's planned size is the frozen netlist's (96,000 in the limits): 90,122 cells after synthesis and 100,157 at global route. The deblocking filter keeps its working macroblock in 3,072 flops and the upsampler's vertical window is 3,360 flops, so the flop count is 18,172 against the 11,000 of the estimate, and scan, hold buffers and per-word array reads come on top. LANES is 16, the only value the upsampler supports: 32 output columns do not split into 12 or 24 lanes without a third step a row, which at 12 lanes would take 144 cycles a macroblock against the 140 allowed. The design neither pads nor cuts function to meet a cell count.
+- The requirements estimated about 48,000 placed cells. The specification's planned size is the frozen netlist's (96,000 in the limits): 90,122 cells after synthesis and 93,847 at global route in release 1.1. The deblocking filter keeps its working macroblock in 3,072 flops and the upsampler's vertical window is 3,360 flops, so the flop count is 18,172 against the 11,000 of the estimate, and scan, hold buffers and per-word array reads come on top. LANES is 16, the only value the upsampler supports: 32 output columns do not split into 12 or 24 lanes without a third step a row, which at 12 lanes would take 144 cycles a macroblock against the 140 allowed. The design neither pads nor cuts function to meet a cell count.
 
 ## RTL freeze
 
@@ -141,8 +158,9 @@ The project needs the machine's `signoff` command, which is its sign-off, and Op
 ## Commands
 
 - `make ci` is the test command: model self-test, generated cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and its broken case, and `signoff run --early` on the placed database.
-- `make place`, `make cts`, `make global-route` and `make route` run the flow into `build/flow/` up to detailed placement, the clock tree, global route with repair, and detailed route. `make eco` extracts the routed database and repairs what it misses by Vt swaps, which keep every wire, `make final` writes the final database, DEF, netlist and reports, and `make gds` streams the GDS.
+- `make place`, `make cts`, `make global-route` and `make route` run the flow into `build/flow/` up to detailed placement, the clock tree, global route with repair, and detailed route. `make eco` renames the leaf clock nets apart from their drivers, extracts the routed database and repairs what it misses by Vt swaps, which keep every wire, holding setup to 4 ps and hold to 5 ps, `make final` writes the final database, DEF, netlist and reports, and `make gds` streams the GDS.
 - `make handoff` collects the GDS, LEF, the timing views at both corners with their min views, netlist, SPEF, SDCs, pin order, scan chains and both drop maps in `build/handoff/` (doc/integration.rst lists them). The SDCs stand alone, one per mode and corner, with the clock insertion delays as numbers (`make handoff-sdc`). It first reads the LEF back against the layout (`make check-lef`), times the views against the final netlist (`make check-views`) and times every port with each hand-off SDC and with the project's SDC of its mode (`make check-handoff-sdc`). Without a full sign-off run it gets the voltage files from `signoff run --only ir`.
-- `make signoff` builds all of that and runs `signoff run signoff/rosalind_ilp.toml` and the project's own checks: the floorplan check on the final database (utilization, outline, macros, pins, layers, chains, SLVT share), drop on both rails and at every clock buffer and gate from the sign-off's voltage files, at the analysed load and at 1.25 times it (`make clock-ir`), a gate-level scan shift through every chain (`make scan-shift`), a four-state reset check in Icarus (`make reset-check`), and the three hand-off checks, then `make handoff`. Each own check has a `-fails` target that runs it on a broken input and passes only when the check fails. The detailed router needs about 39 GB at 8 threads.
+- `make signoff` builds all of that and runs `signoff run signoff/rosalind_ilp.toml` and the project's own checks: the floorplan check on the final database (utilization, outline, macros, pins, layers, chains, SLVT share), drop on both rails and at every clock buffer and gate from the sign-off's voltage files, at the analysed load and at 1.25 times it (`make clock-ir`), a gate-level scan shift through every chain (`make scan-shift`), a four-state reset check in Icarus (`make reset-check`), and the three hand-off checks, then `make power-census` and `make handoff`. Each own check has a `-fails` target that runs it on a broken input and passes only when the check fails. The detailed router needs about 39 GB at 8 threads.
 - `make ir-maps` draws both rails' drop maps at the specified load from the sign-off's voltage files (`IR_MAP_LABEL` names the run in the title), `IR_LOAD_SCALE=1.25 make ir` solves the placed grid at a flat load, and `make picture-place` and `make picture-routed` draw the layout.
+- `make power-census` sorts the sign-off's power run of the final database by kind of cell, with the registers' clock-pin share, and follows every hold buffer chain to what it feeds (`build/flow/reports/power_census.txt`).
 - `make cases` regenerates `tests/cases/` from the model.
