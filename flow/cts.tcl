@@ -401,12 +401,15 @@ foreach pin $sram_clock_pins {
 
 # SCAN CHAINS BY LEAF
 # A scan flop on another leaf net than the flop before it in its chain sees the skew between the two leaves, and
-# hold repair then buffers the link. The core chains are stitched again leaf by leaf: every leaf's flops follow
-# each other by x, in the direction of the out-and-back run of the chain where the leaf first appears, and the
-# leaves follow each other in the order they first appear, chain by chain. That sequence is cut into the chains'
-# old lengths, so a leaf is split only where one chain ends and the next begins. The first and last flop of every
-# chain stay, and with them the scan ports, the lengths and the rule that no chain ends on a synchronizer's first
-# stage. The ring chain is ordered the same way on its own.
+# hold repair then buffers the link. The core chains are stitched again leaf by leaf, and the sequence of whole
+# leaves is cut into the chains' old lengths, so a leaf is split only where one chain ends and the next begins. The
+# first and last flop of every chain stay, and with them the scan ports, the lengths and the rule that no chain ends
+# on a synchronizer's first stage. The ring chain is ordered the same way on its own.
+# Each scan link is also its flop's QN net, which toggles in the functional mode, so the link's wire costs power.
+# Run 021 took the leaves in the order the old chains first reached them and each leaf's flops by x alone, and its
+# wire grew 13% over release 1.0. The leaves that a chain first reaches now follow the shortest path that a
+# nearest-neighbour start and 2-opt find between their centres, from the chain's first flop to its last, and the
+# flops of a leaf follow a path found the same way from the flop before them. Distances are Manhattan.
 proc next_link {net out_net} {
   set front [list $net]
   for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
@@ -428,27 +431,95 @@ proc next_link {net out_net} {
   error "a scan link from [$net getName] reaches no scan input"
 }
 
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# An order of the points for a short open path from the point start, and to the point end where one is given:
+# nearest neighbour first, then 2-opt reversals while one shortens the path.
+proc short_path {points start {end {}}} {
+  set count [llength $points]
+  if {$count < 2} { return [expr {$count ? {0} : {}}] }
+  set free [lrepeat $count 1]
+  set order {}
+  set here $start
+  for {set step 0} {$step < $count} {incr step} {
+    set best -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {![lindex $free $index]} continue
+      set distance [manhattan $here [lindex $points $index]]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lappend order $best
+    lset free $best 0
+    set here [lindex $points $best]
+  }
+  set path [list $start {*}[lmap index $order { lindex $points $index }]]
+  if {$end ne ""} { lappend path $end }
+  set last $count
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      set before_i [lindex $path [expr {$i - 1}]]
+      set at_i [lindex $path $i]
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set at_j [lindex $path $j]
+        set change [expr {[manhattan $before_i $at_j] - [manhattan $before_i $at_i]}]
+        if {$j + 1 < [llength $path]} {
+          set after_j [lindex $path [expr {$j + 1}]]
+          set change [expr {$change + [manhattan $at_i $after_j] - [manhattan $at_j $after_j]}]
+        }
+        if {$change < 0} {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          set order [lreplace $order [expr {$i - 1}] [expr {$j - 1}] \
+            {*}[lreverse [lrange $order [expr {$i - 1}] [expr {$j - 1}]]]]
+          set at_i [lindex $path $i]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return $order
+}
+
 proc leaf_sequence {chains ends} {
   set groups [dict create]
-  set firsts {}
+  set first_leaves {}
   set index 0
   foreach flops $chains {
     set count [llength $flops]
+    set leaves {}
     for {set position 1} {$position < $count - 1} {incr position} {
       set inst [lindex $flops $position]
       if {[dict exists $ends $inst]} continue
       set leaf [[[$inst findITerm CLK] getNet] getName]
-      if {![dict exists $groups $leaf]} {
-        lappend firsts [list $index $position [expr {2 * $position < $count ? "-increasing" : "-decreasing"}] $leaf]
-      }
-      dict lappend groups $leaf [list [lindex [$inst getLocation] 0] $inst]
+      if {![dict exists $groups $leaf]} { lappend leaves $leaf }
+      dict lappend groups $leaf [list {*}[$inst getLocation] $inst]
     }
+    lappend first_leaves $leaves
     incr index
   }
   set sequence {}
-  foreach first [lsort -integer -index 1 [lsort -integer -index 0 $firsts]] {
-    lassign $first index position direction leaf
-    lappend sequence {*}[lmap member [lsort -integer $direction -index 0 [dict get $groups $leaf]] { lindex $member 1 }]
+  set here [[lindex $chains 0 0] getLocation]
+  foreach flops $chains leaves $first_leaves {
+    set centres [lmap leaf $leaves {
+      set members [dict get $groups $leaf]
+      list [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}] \
+        [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+    }]
+    foreach position [short_path $centres $here [[lindex $flops end] getLocation]] {
+      set members [dict get $groups [lindex $leaves $position]]
+      foreach flop [short_path [lmap member $members { lrange $member 0 1 }] $here] {
+        set member [lindex $members $flop]
+        lappend sequence [lindex $member 2]
+        set here [lrange $member 0 1]
+      }
+    }
+    set here [[lindex $flops end] getLocation]
   }
   return $sequence
 }
@@ -472,6 +543,17 @@ foreach flops $chains {
 set core_sequence [leaf_sequence [lrange $chains 0 [expr {$ring_chain - 1}]] $ends]
 set ring_sequence [leaf_sequence [list [lindex $chains $ring_chain]] $ends]
 
+proc chain_length {order} {
+  set total 0
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    set total [expr {$total + [manhattan [[lindex $order [expr {$position - 1}]] getLocation] \
+      [[lindex $order $position] getLocation]]}]
+  }
+  return $total
+}
+set length_before [tcl::mathop::+ {*}[lmap flops $chains { chain_length $flops }]]
+set length_after 0
+
 set report [open $::env(FLOW_BUILD)/scan_chains.txt w]
 puts $report "# Generated by flow/scan_stitch.tcl and ordered by clock leaf in flow/cts.tcl. One line a flop: chain,"
 puts $report "# position from scan_in, instance."
@@ -492,6 +574,7 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     incr taken $middle
   }
   if {[llength $order] != $count} { error "scan chain $chain would change from $count to [llength $order] flops" }
+  set length_after [expr {$length_after + [chain_length $order]}]
 
   for {set position 1} {$position < $count} {incr position} {
     set inst [lindex $order $position]
@@ -517,6 +600,9 @@ if {$taken != [llength $core_sequence]} { error "scan stitching left [expr {[lle
 puts $report [join $summaries \n]
 close $report
 puts "CTS $shared of $links scan links within one clock leaf"
+set microns [$block getDbUnitsPerMicron]
+puts [format "CTS scan links %.0f um from flop to flop, %.0f um before" [expr {double($length_after) / $microns}] \
+  [expr {double($length_before) / $microns}]]
 
 # Buffers that served only the old links go.
 while {[llength $loose_nets]} {
@@ -568,6 +654,7 @@ source flow/clock_report.tcl
 write_clock_tree_report $reports/8_clock_tree.txt core_clk $hold_buffers
 set handle [open $reports/8_clock_tree.txt a]
 puts $handle "scan links across clock leaves [expr {$links - $shared}] of $links"
+puts $handle [format "scan links from flop to flop %.0f um" [expr {double($length_after) / $microns}]]
 close $handle
 
 # Cells added in this stage join the supply nets.

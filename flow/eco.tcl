@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db $::env(FLOW_BUILD)/10_named.odb
+read_db $::env(FLOW_BUILD)/10_slew.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -10,7 +10,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_BUILD)/10_named.spef
+  read_spef -corner $corner $::env(FLOW_BUILD)/10_slew.spef
 }
 write_corner_slack $reports/11_slack_before_eco.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/11_electrical_before_eco.txt

@@ -59,7 +59,10 @@ HASH_global_route = $(FLOW_BUILD)/8_cts.odb flow/global_route.tcl flow/path_summ
 HASH_detail_route = $(FLOW_BUILD)/9_global_route.odb flow/detail_route.tcl flow/settings.tcl
 HASH_net_names = $(FLOW_BUILD)/10_detail_route.odb flow/net_names.tcl flow/settings.tcl
 HASH_route_spef = $(FLOW_BUILD)/10_named.odb flow/extract.tcl flow/settings.tcl
-HASH_eco = $(FLOW_BUILD)/10_named.odb $(FLOW_BUILD)/10_named.spef flow/eco.tcl constraints/func.sdc \
+HASH_slew_repair = $(FLOW_BUILD)/10_named.odb $(FLOW_BUILD)/10_named.spef flow/slew_repair.tcl constraints/func.sdc \
+  $(STAGE_CORNERS)
+HASH_slew_spef = $(FLOW_BUILD)/10_slew.odb flow/extract.tcl flow/settings.tcl
+HASH_eco = $(FLOW_BUILD)/10_slew.odb $(FLOW_BUILD)/10_slew.spef flow/eco.tcl constraints/func.sdc \
   $(STAGE_CORNERS)
 HASH_final = $(FLOW_BUILD)/11_eco.odb flow/final.tcl $(STAGE_COMMON)
 HASH_final_spef = $(FLOW_BUILD)/final.odb flow/extract.tcl flow/settings.tcl
@@ -88,7 +91,9 @@ $(STAMPS)/global_route.sha: | $(FLOW_BUILD)/8_cts.odb
 $(STAMPS)/detail_route.sha: | $(FLOW_BUILD)/9_global_route.odb
 $(STAMPS)/net_names.sha: | $(FLOW_BUILD)/10_detail_route.odb
 $(STAMPS)/route_spef.sha: | $(FLOW_BUILD)/10_named.odb
-$(STAMPS)/eco.sha: | $(FLOW_BUILD)/10_named.spef
+$(STAMPS)/slew_repair.sha: | $(FLOW_BUILD)/10_named.spef
+$(STAMPS)/slew_spef.sha: | $(FLOW_BUILD)/10_slew.odb
+$(STAMPS)/eco.sha: | $(FLOW_BUILD)/10_slew.spef
 $(STAMPS)/final.sha: | $(FLOW_BUILD)/11_eco.odb
 $(STAMPS)/final_spef.sha: | $(FLOW_BUILD)/final.odb
 $(STAMPS)/final_reports.sha: | $(FLOW_BUILD)/final.spef
@@ -133,6 +138,10 @@ $(FLOW_BUILD)/10_named.odb: $(STAMPS)/net_names.sha
 	$(call RUN_STAGE,net_names)
 $(FLOW_BUILD)/10_named.spef: $(STAMPS)/route_spef.sha
 	export EXTRACT_DB=$(FLOW_BUILD)/10_named.odb EXTRACT_SPEF=$@; $(call RUN_STAGE,extract,extract_route)
+$(FLOW_BUILD)/10_slew.odb: $(STAMPS)/slew_repair.sha
+	$(call RUN_STAGE,slew_repair)
+$(FLOW_BUILD)/10_slew.spef: $(STAMPS)/slew_spef.sha
+	export EXTRACT_DB=$(FLOW_BUILD)/10_slew.odb EXTRACT_SPEF=$@; $(call RUN_STAGE,extract,extract_slew)
 $(FLOW_BUILD)/11_eco.odb: $(STAMPS)/eco.sha
 	$(call RUN_STAGE,eco)
 

@@ -70,9 +70,14 @@ write_corner_slack $reports/9_slack_before_repair.txt
 
 # TIMING REPAIR
 # Each repair moves cells, so the nets they touch are routed again before the next one reads the parasitics.
-# Extracted wires raised slews by up to a third over this stage's estimate on weak drivers with a large fanout, so
-# slew is repaired with a 25% margin (run 009).
-repair_design_all -slew_margin 25
+# Extracted wires raised slews by up to a third over this stage's estimate on weak drivers with a large fanout (run
+# 009), and run 021's routed database read up to 44% over it: 345 ps at FF on a net of 113 loads that a BUFx24 from
+# placement drives, and 322 ps at SS on test enables that this stage had under 240 ps. Slew is therefore repaired
+# with a 30% margin, and no net keeps more than 100 loads, so that the widest nets are split before they are routed.
+# A limit of 50 loads and a 35% margin cost 1,700 buffers on 95,189 cells, over the cell budget.
+set slew_margin 30
+set_max_fanout 100 [current_design]
+repair_design_all -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_design.rpt
@@ -102,10 +107,18 @@ global_route -end_incremental -congestion_report_file $reports/9_congestion_timi
 # Timing repair can leave a net over the slew limit (a BUFx10 from placement that drove 141 loads at 346 ps), and
 # the ECO swaps Vt only, so slew is repaired once more on the repaired netlist.
 estimate_parasitics -global_routing
-repair_design_all -slew_margin 25
+repair_design_all -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_final.rpt
+
+# The hold buffers and the rerouted nets left the phase select of the upsampler's horizontal filter 13 ps short
+# (20 ps above the limit before them), so setup is repaired once more on the final netlist of this stage.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 20 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_congestion_setup.rpt
 check_placement -verbose
 
 global_connect
