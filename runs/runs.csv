@@ -22,3 +22,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019-power-census,measurement of run 018's database,2.9,0,4.3,0,0 judged (103 of 512 windows),14653,clock buffers 13.69 mW and gates 0.15 mW of 44.16 mW (SRAMs' specified 19.6 mW aside); registers' clock pins 7.60 mW; 3054 of 8152 hold buffers on scan links between leaves
 020-leaf-gates,global route (tree trials on run 018's placement),20.1,0,9.9,0,not routed,14208,trial A2: gates copied per leaf of 20 registers within 30 um; register spread at SS 65.0 ps at the tree and 72.1 at global route; gates' lead 33.4 ps; 2214 hold buffers; 93697 cells
 021-release,sign-off run (release 1.1 candidate),5.6,0,5.5,0,0 judged (103 of 512 windows),14275,leaf clock gates; SIGNOFF FAIL on electrical only (57 pins of one net up to 345 ps at FF and 2 test enable pins up to 323 ps at TT); power 60.5 mW with clock 9.9 mW; core_clk skew 57.8 ps; 2242 hold buffers; 93847 cells at global route; 394 SLVT and 4 RVT ECO swaps
+022-scan-order,global route (scan order and slew margin trials),20.3,0,9.3,0,not routed,14181,trial C: scan links in short paths through the leaves 53153 um against 158588; wire at the first global route 951310 against 1065075 um; slew margin 30% and at most 100 loads; setup repaired again after hold; 93802 cells; 1156 + 1422 hold buffers
+023-release,sign-off run (release 1.1),8.2,0,5.5,0,0 judged (103 of 512 windows),14191,SIGNOFF PASS; power 59.61 mW with clock 9.86 mW; core_clk skew 59.6 ps; worst slew 304 ps; 93802 cells at global route; 2578 hold buffers; 21 SLVT and 8 RVT ECO swaps; wire 781214 um; 18 of 18 own and hand-off steps

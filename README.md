@@ -6,37 +6,35 @@ Rosalind-ILP is the inter-layer prediction block of a cloud decode chip for H.26
 
 ## Release 1.1
 
-Release 1.1 is built by commit 59c4568, whose flow later commits leave unchanged, and it is not signed off. Its
-sign-off run gave
-`SIGNOFF FAIL rosalind_ilp (not signed off): 26 passed; failed: electrical` (runs/021-release.rst). After routing,
-57 load pins of one 113-load data net read up to 345 ps of slew at FF, and two test enable pins 322 to 323 ps at SS
-and TT, against 320 ps. Every other check of the command passed. The row stands in `tb/pending`, and a run of the electrical check with it
-ends `open: electrical`. `signoff lock` in the project's own checkout gives `LOCK PASS` against the locked
-testbench. Release 1.0 stays the signed-off release. Release 1.1 recovers power and area in the clock tree and hold repair on the RTL,
-outline and limits of release 1.0, with the testbench and its cases locked, and meets every recovery target but
-power, which it misses by 0.5 mW.
+Release 1.1 is built by commit bfae461, whose flow later commits leave unchanged, and it is signed off. A checkout
+of that commit built it from an empty build folder with `make signoff`, which gave `SIGNOFF PASS rosalind_ilp: 28
+passed` and passed all 18 steps of `scripts/signoff.sh`, the own checks and `make handoff` among them
+(runs/023-release.rst). A run with `--release` and its own output folder gave `SIGNOFF PASS rosalind_ilp: 29
+passed`. `signoff lock` gives `LOCK PASS` against the locked testbench. Release 1.1 recovers power and area in the
+clock tree and hold repair on the RTL, outline and limits of release 1.0, with the testbench and its cases locked,
+and meets every recovery target.
 
 | recovery target | release 1.0 | bar | release 1.1 | run |
 |---|---|---|---|---|
-| power, power-virus run at TT (sign-off) | 63.8 mW | 60.0 mW | 60.50 mW, missed by 0.5 mW | runs/021-release.rst |
-| clock network power (sign-off) | 13.8 mW | 11.0 mW | 9.94 mW | runs/021-release.rst |
-| cells at global route, fill aside (clock report) | 100,157 | 95,000 | 93,847 | runs/021-release.rst |
-| hold buffers at the tree and global route | 8,152 | 4,000 | 2,242 (1,013 and 1,229) | runs/021-release.rst |
-| core_clk register skew at SS | 88.8 ps (tree stage), 87.6 ps (sign-off) | 60 ps | 58.1 ps (tree stage), 57.8 ps (sign-off) | runs/021-release.rst |
-| clock gates' mean lead over their registers at SS (clock report) | 83.9 ps | 50 ps | 33.4 ps | runs/021-release.rst |
-| scan links across clock leaves (clock report) | 4,264 | 2,500 | 1,534 | runs/021-release.rst |
-| setup at SS after the ECO (sign-off) | +2.9 ps | +2.9 ps | +5.6 ps | runs/021-release.rst |
-| hold at FF after the ECO (sign-off) | +4.3 ps | +4.3 ps | 2,242 (1,013 and 1,229)SLACK | runs/021-release.rst |
-| clock-pin slew at TT (sign-off) | 47.8 ps | 60 ps | 46.6 ps | runs/021-release.rst |
-| port registers from the mean (sign-off) | 35.5 ps | 45.5 ps (5%) | 29.3 ps | runs/021-release.rst |
-| SLVT share | 10.2% | 25% | 9.0% | runs/021-release.rst |
-| IR per rail at 1.25 times the load, VDD / VSS | 9.84 / 10.88 mV | 21 mV | 10.70 / 10.75 mV | runs/021-release.rst |
-| IR at clock cells, same load, VDD / VSS | 9.84 / 10.88 mV | 14 mV | 10.70 / 10.75 mV | runs/021-release.rst |
+| power, power-virus run at TT (sign-off) | 63.8 mW | 60.0 mW | 59.61 mW | runs/023-release.rst |
+| clock network power (sign-off) | 13.8 mW | 11.0 mW | 9.86 mW | runs/023-release.rst |
+| cells at global route, fill aside (clock report) | 100,157 | 95,000 | 93,802 | runs/023-release.rst |
+| hold buffers at the tree and global route | 8,152 | 4,000 | 2,578 (1,156 and 1,422) | runs/023-release.rst |
+| core_clk register skew at SS | 88.8 ps (tree stage), 87.6 ps (sign-off) | 60 ps | 58.0 ps (tree stage), 59.6 ps (sign-off) | runs/023-release.rst |
+| clock gates' mean lead over their registers at SS (clock report) | 83.9 ps | 50 ps | 33.4 ps | runs/023-release.rst |
+| scan links across clock leaves (clock report) | 4,264 | 2,500 | 1,539 | runs/023-release.rst |
+| setup at SS after the ECO (sign-off) | +2.9 ps | +2.9 ps | +8.2 ps | runs/023-release.rst |
+| hold at FF after the ECO (sign-off) | +4.3 ps | +4.3 ps | +5.5 ps | runs/023-release.rst |
+| clock-pin slew at TT (sign-off) | 47.8 ps | 60 ps | 47.5 ps | runs/023-release.rst |
+| port registers from the mean (sign-off) | 35.5 ps | 45.5 ps (5%) | 31.0 ps | runs/023-release.rst |
+| SLVT share | 10.2% | 25% | 8.7% | runs/023-release.rst |
+| IR per rail at 1.25 times the load, VDD / VSS | 9.84 / 10.88 mV | 21 mV | 10.62 / 10.71 mV | runs/023-release.rst |
+| IR at clock cells, same load, VDD / VSS | 9.84 / 10.88 mV | 14 mV | 10.62 / 10.71 mV | runs/023-release.rst |
 
 The chains stay balanced (chains 0 and 7 hold 1,197 flops, chains 1 to 14 hold 1,198, and chain 15 on ring_clk
 holds 204), and the uncertainty, OCV derates and global-route margins are those of release 1.0.
 
-How the power was recovered (runs/019-power-census.rst, runs/020-leaf-gates.rst):
+How the power was recovered (runs/019-power-census.rst, runs/020-leaf-gates.rst, runs/022-scan-order.rst):
 
 - Each clock gate is copied until every copy drives a leaf of at most 20 registers within 30 um directly. The
   tree builder balances only the leaf drivers' clock pins, so the buffer trees below the gates are gone and a gate
@@ -44,8 +42,14 @@ How the power was recovered (runs/019-power-census.rst, runs/020-leaf-gates.rst)
 - The leaf drivers are sized along a ladder of ICG or buffer drives and threshold voltages toward the registers'
   mean at SS, with the clock-pin slew held in bounds.
 - The scan chains are cut from one sequence of whole clock leaves, so a scan link crosses leaves only where a leaf
-  ends.
+  ends. The leaves and the flops in each leaf follow short paths, since each link is also a flop's functional
+  output net. This took 105,000 um off the links and brought the wire under release 1.0's.
+- Global route repairs slew with a 30% margin and splits nets of more than 100 loads, so that no pin reads over
+  the slew limit after routing, and repairs setup once more after hold.
 - The ECO holds setup to 4 ps and hold to 5 ps, so that no timing is given away against release 1.0.
+
+Run 021, the first build of release 1.1, missed power by 0.5 mW (60.50 mW) and failed the sign-off's slew check
+after routing. Runs 022 and 023 record the second attempt, which met both.
 
 ## Release 1.0
 
@@ -58,65 +62,59 @@ the same DEF and netlist as run 016, and KLayout finds the two GDS files identic
 ## Targets and results
 
 Release 1.0's figures come from its release run (runs/018-release.rst) and release 1.1's from its own
-(runs/021-release.rst). Both build the RTL of commit 9cf11a4. Figures that involve an SRAM's timing or power rest
+(runs/023-release.rst). Both build the RTL of commit 9cf11a4. Figures that involve an SRAM's timing or power rest
 on the kit's typical-only fakeram Liberty and the specification's macro power, and are estimates.
 
 | target | specification | release 1.0 | release 1.1 | run of release 1.1 |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | +5.6 ps (-33.4 ps before the ECO's 394 SLVT and 4 RVT swaps) | runs/021-release.rst |
-| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | +5.5 ps at FF, +22.8 ps at SS | runs/021-release.rst |
-| slew | 320 ps (Liberty) | 0 pins over at every corner | not met: 57 pins of one net up to 345 ps at FF, 2 test enable pins up to 323 ps at TT (tb/pending) | runs/021-release.rst |
-| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | 46.6 ps | runs/021-release.rst |
-| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | 29.3 ps at most | runs/021-release.rst |
-| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | passes; 10 of 57,241 compare points rest on random cycles | runs/021-release.rst |
-| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | 0 opens, 0 shorts, 0 rule violations; 892,087 um of wire | runs/021-release.rst |
-| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/021-release.rst |
-| static IR per rail, TT 0.70 V, 1.25 times the power-virus load | 3% (21 mV) | VDD 9.84 mV, VSS 10.88 mV, estimate | VDD 10.70 mV, VSS 10.75 mV, estimate | runs/021-release.rst |
-| static IR at clock buffers and gates, same load | 2% (14 mV) | VDD 9.84 mV, VSS 10.88 mV | VDD 10.70 mV, VSS 10.75 mV | runs/021-release.rst |
-| the same at the unscaled load, as the sign-off checks it | 2.4% (16.8 mV) per rail | VDD 7.87 mV, VSS 8.70 mV, at clock cells the same | VDD 8.56 mV, VSS 8.60 mV, at clock cells the same | runs/021-release.rst |
+| core clock at SS, 0.63 V, 100 C | 909 ps, setup uncertainty 27 ps | +2.9 ps, extracted, propagated clocks, 5% OCV (-1.2 ps before the ECO's 17 Vt swaps) | +8.2 ps (-0.5 ps before the ECO's 21 SLVT and 8 RVT swaps) | runs/023-release.rst |
+| hold | 8 ps uncertainty, at FF | +4.3 ps at FF, +14.7 ps at SS | +5.5 ps at FF, +21.6 ps at SS | runs/023-release.rst |
+| slew | 320 ps (Liberty) | 0 pins over at every corner | 0 pins over at every corner, worst 304 ps at SS | runs/023-release.rst |
+| clock-pin slew at TT | 60 ps | 47.8 ps, 0 of 18,172 pins over | 47.5 ps, 0 of 18,172 pins over | runs/023-release.rst |
+| port registers' clock arrival | 5% of the period from the mean | 35.5 ps at most, 0 of 564 over | 31.0 ps at most, 0 of 564 over | runs/023-release.rst |
+| register proof against the RTL | every register | passes; the next states of 10 of 18,478 registers rest on random cycles | passes; 13 of 57,241 compare points rest on random cycles | runs/023-release.rst |
+| routing | no violation, signals on M1 to M7 | 0 opens, 0 shorts, 0 rule violations; 790,501 um of wire | 0 opens, 0 shorts, 0 rule violations; 781,214 um of wire | runs/023-release.rst |
+| DRC and LVS | no class of error beyond a stock block's | pass (DRC on 103 of 512 windows; LVS traces wiring only) | pass (DRC on 103 of 512 windows; LVS traces wiring only) | runs/023-release.rst |
+| static IR per rail, TT 0.70 V, 1.25 times the power-virus load | 3% (21 mV) | VDD 9.84 mV, VSS 10.88 mV, estimate | VDD 10.62 mV, VSS 10.71 mV, estimate | runs/023-release.rst |
+| static IR at clock buffers and gates, same load | 2% (14 mV) | VDD 9.84 mV, VSS 10.88 mV | VDD 10.62 mV, VSS 10.71 mV | runs/023-release.rst |
+| the same at the unscaled load, as the sign-off checks it | 2.4% (16.8 mV) per rail | VDD 7.87 mV, VSS 8.70 mV, at clock cells the same | VDD 8.50 mV, VSS 8.57 mV, at clock cells the same | runs/023-release.rst |
 | no timing lost to the grid changes | none | none at global route: the same setup, hold, cells and M4 to M7 track use with the grid before its IR changes | none at global route: the same setup, hold, cells and M4 to M7 track use with the grid before its IR changes | runs/017-grid-changes.rst |
-| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | 60.5 mW, of which SRAMs 21.0 mW (specified 19.6 mW) and clock 9.9 mW | runs/021-release.rst |
+| power, power-virus run at TT | not specified | 63.8 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 13.8 mW | 59.6 mW, of which SRAMs 20.9 mW (specified 19.6 mW) and clock 9.9 mW | runs/023-release.rst |
 | sustained rate | at most 140 cycles a base macroblock (96 planned at 16 lanes) | 96.0 cycles | 96.0 cycles | bench run sustained |
 | macroblock buffer accesses | within the 96-cycle budget (plan: 84, review: 88) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | 63.5 a macroblock (intake 12, filter 24, transfer 4, window 23.5) | bench run sustained |
 | motion response | exactly 5 cycles | 5 cycles, checked on every response | 5 cycles, checked on every response | bench runs motion, power_virus |
-| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | 90,122 synthesized, 93,847 at global route (fill aside) | runs/021-release.rst |
-| standard-cell area | about 8,000 um2 | 14,653 um2 | 14,275 um2 | runs/021-release.rst |
+| cells | 96,000 planned (limits); about 48,000 estimated in the requirements | 90,122 synthesized, 100,157 at global route (fill aside) | 90,122 synthesized, 93,802 at global route (fill aside) | runs/023-release.rst |
+| standard-cell area | about 8,000 um2 | 14,653 um2 | 14,191 um2 | runs/023-release.rst |
 | outline | 2:1 at 53% utilization | 314.82 x 157.41 um die, 53.75% at the floorplan | 314.82 x 157.41 um die, 53.75% at the floorplan | runs/012-rtl-proof.rst |
-| SLVT share | at most 25% of cells | 10.2% | 9.0% | runs/021-release.rst |
-| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | 99.6% lines, 99.6% branches | runs/021-release.rst |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | runs/021-release.rst |
-| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | 18 of 18, synthesized and final netlists | runs/021-release.rst |
-| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist | 16 of 16 chains, 18,172 flops, final netlist | runs/021-release.rst |
-| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | 15 of 15 control bits known, final netlist | runs/021-release.rst |
-| timing views against the block's own timing | not specified | every port within 0.6 ps for setup and hold at SS and FF | every port group within 0.4 ps for setup and hold at SS and FF | runs/021-release.rst |
-| abstract against the layout | not specified | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | runs/021-release.rst |
-| hand-off SDCs against the project's SDCs | not specified | not checked | every port's setup and hold slack within 0.001 ps in both modes at SS and FF | runs/021-release.rst |
+| SLVT share | at most 25% of cells | 10.2% | 8.7% | runs/023-release.rst |
+| coverage | 90% of lines and branches | 99.6% lines, 99.6% branches | 99.6% lines, 99.6% branches | runs/023-release.rst |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | runs/023-release.rst |
+| gate-level bench | passes on both netlists | 18 of 18, synthesized and final netlists | 18 of 18, synthesized and final netlists | runs/023-release.rst |
+| scan shift through every chain | every chain shifts | 16 of 16 chains, 18,172 flops, final netlist | 16 of 16 chains, 18,172 flops, final netlist | runs/023-release.rst |
+| four-state reset | no control output unknown after reset | 15 of 15 control bits known, final netlist | 15 of 15 control bits known, final netlist | runs/023-release.rst |
+| timing views against the block's own timing | not specified | every port within 0.6 ps for setup and hold at SS and FF | every port group within 0.4 ps for setup and hold at SS and FF | runs/023-release.rst |
+| abstract against the layout | not specified | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | size, 612 signal pins, M8 and M9 supply ports and obstructions agree | runs/023-release.rst |
+| hand-off SDCs against the project's SDCs | not specified | not checked | every port's setup and hold slack within 0.001 ps in both modes at SS and FF | runs/023-release.rst |
 
 ## Closed and open
 
 Closed in release 1.1: the function (bench, coverage, mutants, equivalence, the register proof), timing at both
-corners in both modes with more slack than release 1.0, clock-pin slew, port skew, placement, routing, DRC and LVS,
-static IR at the specified load, the scan chains and the reset behaviour, the hand-off views and stand-alone SDCs
-with their checks, and every recovery target but power.
+corners in both modes with more slack than release 1.0, slew and load after routing, clock-pin slew, port skew,
+placement, routing, DRC and LVS, static IR at the specified load, the scan chains and the reset behaviour, the
+hand-off views and stand-alone SDCs with their checks, and every recovery target.
 
 Open, each with its figure:
 
-- Slew after routing (the sign-off's electrical check, so release 1.1 is not signed off): one data net of 113 loads
-  driven by a placement repair buffer reads up to 345 ps at FF at 57 of its pins, and two test enable pins of the
-  copied clock gates read up to 323 ps at TT, against 320 ps. Global route estimated both under the limit with its
-  25% margin, and an SLVT driver gained 1.4 ps. A buffer ECO with incremental routing on these nets is the next
-  step.
-- Power at the power-virus load is 60.5 mW against the recovery bar of 60.0 mW. The clock network fell from 13.8 to
-  9.9 mW, and the other logic and the registers rose by 1.3 mW with 13% more wire. Only this one routed attempt was
-  made on power. We read the scan links, which are also the flops' functional QN nets and now follow the order of
-  leaves rather than distance, and the enable wires of the 1,209 gate copies as the causes (runs/021-release.rst).
-- Routed setup came out 33 ps below global route, and the ECO needed 394 SLVT swaps, against 17 in release 1.0.
+- The core_clk skew at the sign-off is 59.6 ps against the recovery bar of 60 ps, so a later change to the tree
+  has 0.4 ps to spend there.
+- The slew stage after routing (`flow/slew_repair.tcl`) buffers a net that is still over its limit and routes
+  it again. Release 1.1's routed database had no such net, so that branch has not run on a design.
 - The tree stage names each leaf net after its driver, and `flow/net_names.tcl` renames them after routing so that
   the SPEF maps them apart.
 - DRC ran on 103 of the die's 512 windows in the sign-off. Release 1.0's GDS passed three more draws; release 1.1's
   had none.
-- The next states of 10 of 57,241 compare points rest on random runs of 20,000 cycles, not on a full proof.
-- The ECO stage repairs by Vt swaps only.
+- The next states of 13 of 57,241 compare points rest on random runs of 20,000 cycles, not on a full proof.
+- The ECO stage repairs setup and hold by Vt swaps only.
 - The grid comparison stops at global route (runs/017-grid-changes.rst).
 - The min views lower each output's arcs by a gap measured at 5 fF and ideal input transitions, and the views were
   compared with the netlist at that load only. They were read back with OpenSTA and OpenROAD, and no other tool.
