@@ -19,6 +19,7 @@
     "rtl/ilp_ring_core.sv",
     "rtl/ilp_ring_node.sv",
     "rtl/ilp_ring_receive.sv",
+    "rtl/ilp_reset_sync.sv",
     "rtl/ilp_sync.sv",
     "rtl/ilp_ups.sv",
     "rtl/ilp_ups_hfilter.sv",

@@ -32,12 +32,23 @@ foreach inst [$block getInsts] {
 }
 puts "SCAN swapped $swapped flops"
 
+# The reset synchronizers keep their flops with an asynchronous clear, which have no scan twin, out of the chains.
+# In shift the reset pins are held high, so they stay released.
+set kept 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[regexp {^u_(core|ring)_rst_sync\.} [$inst getName]] && [regexp {^DFFASRHQN} $name]} {
+    incr kept
+    continue
+  }
   if {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $name]} {
     error "[$inst getName] ($name) has no scan flop"
   }
 }
+if {$kept != 4} {
+  error "$kept reset synchronizer flops found, 4 expected"
+}
+puts "SCAN kept $kept reset synchronizer flops out of the chains"
 
 # CLOCK GATES
 # Synthesis ties each ICG's test enable low. Shift mode opens every gate through scan_en.

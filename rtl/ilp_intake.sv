@@ -5,7 +5,6 @@ module ilp_intake (
 
   // CONFIGURATION
   input  logic         cfg_held,
-  input  logic         cfg_load,
   input  logic [7:0]   cfg_width,
   input  logic [7:0]   cfg_height,
   input  logic [3:0]   cfg_crop_bottom,
@@ -55,13 +54,18 @@ module ilp_intake (
   // SKID BUFFER
   // Ready is a register, so a beat may arrive in the cycle after ready
   // falls. Ready is raised only if the two entries hold every beat that can
-  // arrive before the next decision.
+  // arrive before the next decision. Each beat carries the set that was
+  // loaded last when it was transferred, so a picture-start header keeps
+  // that set however long it waits here.
+  logic [21:0]  latest_set;
   logic         queue_valid [2];
   logic         queue_first [2];
   logic [127:0] queue_data  [2];
+  logic [21:0]  queue_set   [2];
   logic         head_valid;
   logic         head_first;
   logic [127:0] head_data;
+  logic [21:0]  head_set;
   logic         pop;
   logic [1:0]   queue_count;
   logic [1:0]   kept;
@@ -69,6 +73,8 @@ module ilp_intake (
   assign head_valid  = queue_valid[0] || arrived;
   assign head_first  = queue_valid[0] ? queue_first[0] : port_first;
   assign head_data   = queue_valid[0] ? queue_data[0] : port_data;
+  assign head_set    = queue_valid[0] ? queue_set[0] : latest_set;
+  assign latest_set  = {cfg_crop_en, cfg_deblock_en, cfg_crop_bottom, cfg_height, cfg_width};
   assign queue_count = 2'(queue_valid[0]) + 2'(queue_valid[1]);
   assign kept        = queue_count + 2'(arrived) - 2'(pop);
 
@@ -86,13 +92,16 @@ module ilp_intake (
     if (pop && queue_valid[0]) begin
       queue_first[0] <= queue_valid[1] ? queue_first[1] : port_first;
       queue_data[0]  <= queue_valid[1] ? queue_data[1] : port_data;
+      queue_set[0]   <= queue_valid[1] ? queue_set[1] : latest_set;
     end else if (!queue_valid[0] && arrived && !pop) begin
       queue_first[0] <= port_first;
       queue_data[0]  <= port_data;
+      queue_set[0]   <= latest_set;
     end
     if (arrived && kept == 2'd2) begin
       queue_first[1] <= port_first;
       queue_data[1]  <= port_data;
+      queue_set[1]   <= latest_set;
     end
   end
 
@@ -105,65 +114,26 @@ module ilp_intake (
   end
 
   // CONFIGURATION SETS
-  logic       active_valid;
-  logic       pending_valid;
-  logic [7:0] active_width;
-  logic [7:0] active_height;
-  logic [3:0] active_crop_bottom;
-  logic       active_deblock_en;
-  logic       active_crop_en;
-  logic [7:0] pending_width;
-  logic [7:0] pending_height;
-  logic [3:0] pending_crop_bottom;
-  logic       pending_deblock_en;
-  logic       pending_crop_en;
-  logic       take_pending;
-  logic       header_accept;
-  logic       picture_start;
+  // A picture-start header takes the set that came with it, and the other
+  // macroblocks of the picture take the same set.
+  logic [21:0] active_set;
+  logic [21:0] header_set;
+  logic        header_accept;
+  logic        picture_start;
 
   assign picture_start = head_data[24];
-  assign take_pending  = header_accept && picture_start && pending_valid;
+  assign header_set    = picture_start ? head_set : active_set;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      active_valid  <= 1'b0;
-      pending_valid <= 1'b0;
-    end else if (cfg_load) begin
-      active_valid  <= 1'b1;
-      pending_valid <= active_valid;
-    end else if (take_pending) begin
-      pending_valid <= 1'b0;
-    end
+    if (header_accept && picture_start)
+      active_set <= head_set;
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_load && active_valid) begin
-      pending_width       <= cfg_width;
-      pending_height      <= cfg_height;
-      pending_crop_bottom <= cfg_crop_bottom;
-      pending_deblock_en  <= cfg_deblock_en;
-      pending_crop_en     <= cfg_crop_en;
-    end
-    if (cfg_load && !active_valid) begin
-      active_width       <= cfg_width;
-      active_height      <= cfg_height;
-      active_crop_bottom <= cfg_crop_bottom;
-      active_deblock_en  <= cfg_deblock_en;
-      active_crop_en     <= cfg_crop_en;
-    end else if (take_pending) begin
-      active_width       <= pending_width;
-      active_height      <= pending_height;
-      active_crop_bottom <= pending_crop_bottom;
-      active_deblock_en  <= pending_deblock_en;
-      active_crop_en     <= pending_crop_en;
-    end
-  end
-
-  assign mb_width       = take_pending ? pending_width : active_width;
-  assign mb_height      = take_pending ? pending_height : active_height;
-  assign mb_crop_bottom = take_pending ? pending_crop_bottom : active_crop_bottom;
-  assign mb_deblock_en  = take_pending ? pending_deblock_en : active_deblock_en;
-  assign mb_crop_en     = take_pending ? pending_crop_en : active_crop_en;
+  assign mb_width       = header_set[7:0];
+  assign mb_height      = header_set[15:8];
+  assign mb_crop_bottom = header_set[19:16];
+  assign mb_deblock_en  = header_set[20];
+  assign mb_crop_en     = header_set[21];
 
   // MACROBLOCK FRAMING
   // After a reset beats are dropped up to a header with pic_start. A header

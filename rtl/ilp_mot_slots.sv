@@ -38,11 +38,18 @@ module ilp_mot_slots (
   localparam logic [1:0] STATUS_NOT_WRITTEN = 2'd2;
   localparam logic [1:0] STATUS_LOST = 2'd3;
 
-  // ACTIVE CONFIGURATION
-  // The configuration bundle holds the last loaded set, which serves as the pending one.
+  // PICTURE SIZES
+  // The configuration bundle holds the last loaded set, which serves as the pending one. The latest picture
+  // started and the one before keep their sizes, and each slot keeps the size of its own picture, so that a
+  // lookup is judged against the picture that it names.
   logic       config_active;
-  logic [7:0] width;
+  logic [7:0] width;                         // latest picture started
   logic [7:0] height;
+  logic [7:0] current_pic;
+  logic       previous_valid;
+  logic [7:0] previous_pic;
+  logic [7:0] previous_width;
+  logic [7:0] previous_height;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,9 +74,20 @@ module ilp_mot_slots (
   always_ff @(posedge clk) begin
     if (rst) begin
       first_valid <= 1'b0;
+      previous_valid <= 1'b0;
     end
     else if (picture_start) begin
       first_valid <= 1'b1;
+      previous_valid <= first_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (picture_start) begin
+      current_pic <= picture_num;
+      previous_pic <= current_pic;
+      previous_width <= width;
+      previous_height <= height;
     end
   end
 
@@ -85,7 +103,10 @@ module ilp_mot_slots (
   logic [7:0]   slot_pic [2];
   logic [7:0]   slot_row [2];
   logic [119:0] slot_written [2];
+  logic [7:0]   slot_width [2];
+  logic [7:0]   slot_height [2];
   logic         claim_take;
+  logic         claim_previous;
   logic         done_match;
 
   logic [7:0] claim_difference;
@@ -96,6 +117,8 @@ module ilp_mot_slots (
   assign claim_later = ((claim_difference != 8'd0) & ~claim_difference[7]) | ((claim_difference == 8'd0) & (claim_row > slot_row[claim_parity]));
   assign claim_grant = (slot_state[claim_parity] != LIVE) | ((slot_pic[claim_parity] == claim_pic) & (slot_row[claim_parity] == claim_row));
   assign claim_take = claim_valid & ((slot_state[claim_parity] == EMPTY) | ((slot_state[claim_parity] == RELEASED) & claim_later));
+  // A record of the picture before the latest one may still wait for its slot.
+  assign claim_previous = previous_valid & (claim_pic != current_pic) & (claim_pic == previous_pic);
   assign done_match = done_valid & (slot_state[done_parity] == LIVE) & (slot_pic[done_parity] == done_pic) & (slot_row[done_parity] == done_row);
 
   // tag order against the request
@@ -134,6 +157,8 @@ module ilp_mot_slots (
       if (claim_take & (claim_parity == s)) begin
         slot_pic[s] <= claim_pic;
         slot_row[s] <= claim_row;
+        slot_width[s] <= claim_previous ? previous_width : width;
+        slot_height[s] <= claim_previous ? previous_height : height;
       end
     end
 
@@ -149,6 +174,38 @@ module ilp_mot_slots (
         end
       end
     end
+  end
+
+  // SIZE OF THE NAMED PICTURE
+  // A picture that neither slot holds and that is not one of the last two started is judged against the latest.
+  logic       slot_hit [2];
+  logic       slot_outside [2];
+  logic       current_hit;
+  logic       previous_hit;
+  logic       current_outside;
+  logic       previous_outside;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_hit[s] = (slot_state[s] != EMPTY) & (slot_pic[s] == request_pic);
+      slot_outside[s] = ({1'b0, request_column} >= slot_width[s]) | ({1'b0, request_row} >= slot_height[s]);
+    end
+  end
+
+  assign current_hit = first_valid & (request_pic == current_pic);
+  assign previous_hit = previous_valid & (request_pic == previous_pic);
+  assign current_outside = ({1'b0, request_column} >= width) | ({1'b0, request_row} >= height);
+  assign previous_outside = ({1'b0, request_column} >= previous_width) | ({1'b0, request_row} >= previous_height);
+
+  always_comb begin
+    if (slot_hit[request_row[0]])
+      outside = slot_outside[request_row[0]];
+    else if (slot_hit[~request_row[0]])
+      outside = slot_outside[~request_row[0]];
+    else if (previous_hit & ~current_hit)
+      outside = previous_outside;
+    else
+      outside = current_outside;
   end
 
   // STATUS STAGE 1
@@ -167,7 +224,6 @@ module ilp_mot_slots (
   assign parity = request_row[0];
   assign state = slot_state[parity];
   assign old_difference = first_pic - request_pic;
-  assign outside = ({1'b0, request_column} >= width) | ({1'b0, request_row} >= height);
   // Only an empty slot needs this test; a claimed one answers lost through its later tag, and the picture order wraps after 128 pictures.
   assign too_old = first_valid & (state == EMPTY) & (old_difference != 8'd0) & ~old_difference[7];
   assign written_row = {8'd0, slot_written[parity]};

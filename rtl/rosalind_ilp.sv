@@ -102,18 +102,20 @@ module rosalind_ilp #(
   logic         mbb_window_access;
 
   // RESET SYNCHRONIZERS
-  ilp_sync u_core_rst_sync (
-    .clk (core_clk),
-    .d   (core_rst_n),
-    .q   (core_rst_sync)
+  // Each reset asserts with its pin, before any clock edge, and is released through two flops, so the first edge
+  // after power-up already resets the domain.
+  ilp_reset_sync u_core_rst_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .q     (core_rst_sync)
   );
 
   assign core_rst = !core_rst_sync;
 
-  ilp_sync u_ring_rst_sync (
-    .clk (ring_clk),
-    .d   (ring_rst_n),
-    .q   (ring_rst_sync)
+  ilp_reset_sync u_ring_rst_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .q     (ring_rst_sync)
   );
 
   assign ring_rst = !ring_rst_sync;
@@ -123,7 +125,6 @@ module rosalind_ilp #(
     .clk             (core_clk),
     .rst             (core_rst),
     .cfg_held        (cfg_held),
-    .cfg_load        (cfg_load),
     .cfg_width       (cfg_width),
     .cfg_height      (cfg_height),
     .cfg_crop_bottom (cfg_crop_bottom),
