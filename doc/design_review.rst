@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and worked only from the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second reading of the plan and the requirements added rows S1 to S6. Each row below gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it.
+The plan was reviewed before design work by engineers who had no part in it and worked only from the requirements and the plan. They worked concrete cases through it and recomputed its budgets. A second reading of the plan and the requirements added rows S1 to S6. Rows F1 to F3 are faults found in the RTL of release 1.1 and mended since. Each row below gives the failing case, its severity, the fix that is now in the specification, and the test or run that covers it.
 
 Checked and found sound: 140 cycles a macroblock needed and about 1.46 times margin at 96; SRAM area of 12,230 um2; 556 bus pins on the south edge; 720 of 768 row-buffer words; 240 motion words a row and 31-bit entries; filter taps and phases against the reference; the 15-bit horizontal range and the single rounding; 240 of 384 transpose words a window; port budgets against SRAM clock-to-output; the 5-cycle motion path; IR limits scaled to 16.8 mV and 11.2 mV at the unscaled load.
 
@@ -109,3 +109,18 @@ Checked and found sound: 140 cycles a macroblock needed and about 1.46 times mar
      - medium
      - The output packer drops whole beats beyond the crop edge in the last macroblock row, the header gives the beat count, and taps use the coded lines.
      - edges run, cropping segments, among them a 1 x 68 base with 8 lines cropped
+   * - F1
+     - Smaller picture committed while the last row of the previous picture is still live. With 6 x 5 committed, row 4 of picture P written and live and 4 x 4 committed after it, the header of P+1 waits for the even slot, and lookups of P at ``emb_y`` 9 are answered lost against the new size.
+     - high
+     - A lookup is judged against the size of the picture that it names, kept with each slot and for the latest two pictures started, and the release rule uses the same test.
+     - motion run
+   * - F2
+     - A set loaded while a picture's ``pic_start`` header waits in the intake. With 7 x 1, 42 beats a macroblock, ``pred_ready`` held low and the header of N+1 transferred before a commit of CROP_BOTTOM 4, every macroblock of N+1 leaves with the new set's 36 beats where 42 are due.
+     - high
+     - Every ``bpix_`` beat carries the set loaded last at the edge that transferred it, and a ``pic_start`` header gives that set to its picture.
+     -
+   * - F3
+     - Power-up with both reset pins low. Before the ring reset reaches the ring flops, the node sends the committed copy as it powered up, and the core loads and keeps a set that nobody committed while the ring registers read their reset values.
+     - high
+     - Each reset asserts with its pin, before any clock edge and at power-up, through a synchronizer whose flops the pin clears, and is released two edges after the pin rises.
+     - power-up check (``make powerup-check``)

@@ -172,12 +172,12 @@ The port budgets are counted from that mean arrival, so a path from a neighbour'
      - 410 ps
      - 410 ps
 
-Both resets are active low. Each pin is sampled by a two-flop synchronizer in its own domain, so a reset takes effect two edges of its clock after the pin falls and ends two edges after it rises. Its clock must run during the reset, and a reset pulse must span at least three rising edges of that clock to be seen. The two resets are independent and may be released in either order. After a core reset the block holds its input readies low until it has loaded a configuration from the ring side, which it requests by itself, so the ring need not be written again. The interface note gives what each reset clears.
+Both resets are active low. Each pin clears a two-flop synchronizer in its own domain, so the reset asserts with the pin, before any clock edge and also at power-up, and is released at the second edge of its clock after the pin rises. The logic behind the synchronizer resets on every edge of that clock while the reset is asserted, so the clock must run during the reset. A pulse shorter than a clock period is seen as long as it meets the minimum pulse width of the flops' clear pin. The two resets are independent and may be released in either order. After a core reset the block holds its input readies low until it has loaded a configuration from the ring side, which it requests by itself, so the ring need not be written again. After power-up without a commit the core holds the ring registers' reset values. The interface note gives what each reset clears.
 
 Test
 ----
 
-``scan_en`` and ``scan_mode`` are both 0 in the functional mode and both 1 in the shift mode. Capture runs in the functional mode's timing with ``scan_en`` low. The clock gates take their test enable from ``scan_en``, so every gate is open while shifting. No flop has an asynchronous reset, so ``scan_mode`` selects nothing inside the block and is kept for the tester.
+``scan_en`` and ``scan_mode`` are both 0 in the functional mode and both 1 in the shift mode. Capture runs in the functional mode's timing with ``scan_en`` low. The clock gates take their test enable from ``scan_en``, so every gate is open while shifting. The four flops of the two reset synchronizers have an asynchronous clear and are not in any chain, and both reset pins are held high in the shift mode so that they stay released. No other flop has an asynchronous reset, so ``scan_mode`` selects nothing inside the block and is kept for the tester.
 
 The block has 16 chains. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``. Every scan flop drives the next one from its inverted output, so a chain with an odd number of flops returns its data inverted at ``scan_out``. The hand-off's ``rosalind_ilp_scan_chains.txt`` lists every flop of every chain in shift order.
 

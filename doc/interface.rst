@@ -294,7 +294,7 @@ Every accepted request is answered. A request accepted at rising edge ``n`` is a
 
 Fields 14:0 to 34:33 are zero unless the status is valid or intra. An advance is answered with status valid and zero fields.
 
-Status ``not yet written`` means that the motion can still arrive, so the compensator should ask again. Status ``lost`` means that it never will: the row was released, it belongs to a picture older than the first one accepted after a core reset, or the request lies outside the configured picture. The specification gives the exact rules.
+Status ``not yet written`` means that the motion can still arrive, so the compensator should ask again. Status ``lost`` means that it never will: the row was released, it belongs to a picture older than the first one accepted after a core reset, or the request lies outside the picture it names. The specification gives the exact rules.
 
 The partition is inferred from the four entries of the quadrant word. With ``e0`` to ``e3`` the entries in raster order, and two entries equal when mvx, mvy and ref_idx are equal: 16x16 if all four are equal, else 16x8 if ``e0 = e1`` and ``e2 = e3``, else 8x16 if ``e0 = e2`` and ``e1 = e3``, else 8x8.
 
@@ -313,8 +313,8 @@ The ring carries frames of three bytes on ``ring_in``, with ``ring_in_frame`` hi
 A write takes the data byte into the ring register at the ``ring_clk`` edge that samples byte 2 of its frame. Fields written on the ring (0x01 to 0x04) act on the core only through a commit, in three steps:
 
 - A write to COMMIT copies registers 0x01 to 0x04 into the committed copy and starts its transfer to the core, which sets ``busy``.
-- The core loads the set when the transfer arrives and acknowledges it, which clears ``busy`` and sets ``loaded``. Software polls ``busy`` to see the commit complete.
-- The loaded set becomes active in the intra path at the next ``bpix_`` header with ``pic_start`` set, and in the motion unit at the next ``bmv_`` header with ``pic_start`` set. A set loaded in the same cycle as such a header applies to that picture. After a core reset, the first set loaded is active at once in both places.
+- The core loads the set when the transfer arrives and acknowledges it, which clears ``busy`` and sets ``loaded``. Both happen within 16 ``ring_clk`` cycles of the write, or of the end of a core reset in progress. A transfer already requested when a core reset ends is acknowledged without a load, and the core then loads the committed copy through its own request, a few ``ring_clk`` cycles after ``busy`` clears. Software polls ``busy`` to see the commit complete.
+- A picture takes the set that the core had loaded last at the ``core_clk`` edge that transferred its header with ``pic_start`` set, on ``bpix_`` for the intra path and on ``bmv_`` for the motion unit. A set loaded at that same edge counts. A set loaded after it applies from the next picture whose ``pic_start`` header is transferred after the load.
 
 Unused bits read as 0 and ignore writes. Values outside a field's range give undefined output.
 
@@ -399,7 +399,7 @@ Unused bits read as 0 and ignore writes. Values outside a field's range give und
      - 15:0
      - 0
      - read only
-     - base macroblocks accepted on ``bpix_``, modulo 65536, low byte at 0x06
+     - complete base macroblocks accepted on ``bpix_``, modulo 65536, low byte at 0x06 (a macroblock dropped by an early header, or discarded after a core reset before the first picture start, is not counted)
      - never
    * - 0x08, 0x09
      - MB_OUT_LO, MB_OUT_HI
@@ -407,7 +407,7 @@ Unused bits read as 0 and ignore writes. Values outside a field's range give und
      - 15:0
      - 0
      - read only
-     - predicted macroblocks sent on ``pred_``, modulo 65536
+     - predicted macroblocks whose last beat was sent on ``pred_``, modulo 65536
      - never
    * - 0x0A, 0x0B
      - MBB_INTAKE
@@ -442,18 +442,18 @@ Unused bits read as 0 and ignore writes. Values outside a field's range give und
      - accesses by upsampler window reads
      - never
 
-Registers 0x06 to 0x11 are the core's counters, copied to the ring side every 256 core cycles by the status transfer. They read zero, or the new counts, once the first status transfer after a core or ring reset has landed, within about 300 core cycles. A low and a high byte are not taken together, so a 16-bit count is read reliably only while its counter is still.
+Registers 0x06 to 0x11 are the core's counters, copied to the ring side every 256 core cycles by the status transfer. They read zero, or the new counts, once the first status transfer after a core or ring reset has landed, within 400 core cycles of the reset's end. A low and a high byte are not taken together, so a 16-bit count is read reliably only while its counter is still.
 
 A write to registers 0x01 to 0x04 while a commit is busy is accepted into the ring register and does not change the transfer in progress.
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. Each is synchronized into its own domain in two flops, so the logic enters reset two edges of its clock after the pin falls and leaves it two edges after the pin rises. The clock must run during a reset.
+Both resets are active low and asynchronous at the pins. Each pin clears a two-flop synchronizer in its own domain, so the reset asserts with the pin, before any clock edge and at power-up. The logic resets on every edge of its clock from the first edge after the pin falls, and the reset ends at the second edge after the pin rises. The clock must run during a reset. After power-up the core requests a set from the ring side, so without a commit it holds the ring registers' reset values.
 
-A core reset alone clears every pipeline and drops every transfer in flight, including transfers accepted just before the internal reset asserts and motion requests not yet answered. ``bpix_ready``, ``bmv_ready`` and ``mreq_ready`` are low from the edge after the internal reset asserts (three edges after the pin falls) until the core holds a configuration, and a transfer taken in the cycle before is dropped with the rest, which it requests from the ring after every core reset. ``pred_valid``, ``pred_first`` and ``mrsp_valid`` are low during the reset. After the reset, intake discards ``bpix_`` and ``bmv_`` beats until a header with ``pic_start`` set, predicted output restarts with a header beat, the motion row slots are empty, and the ring counters restart from zero.
+A core reset alone clears every pipeline and drops every transfer in flight, including motion requests not yet answered. ``bpix_ready``, ``bmv_ready`` and ``mreq_ready`` are low from the first edge after the pin falls until the core holds a configuration, which it requests from the ring after every core reset. A transfer on ``bpix_``, ``bmv_`` or ``mreq_`` at that edge is dropped with the rest. ``pred_valid``, ``pred_first`` and ``mrsp_valid`` are low from the same edge (in the cycle before it they may still be high). The core's counters restart from zero at that edge, and transfers at that edge are not counted. After the reset, intake discards ``bpix_`` and ``bmv_`` beats until a header with ``pic_start`` set, predicted output restarts with a header beat, and the motion row slots are empty.
 
-A ring reset alone returns the ring registers and the committed copy to their reset values and the transfers to idle. The ring output is idle (``ring_out_frame`` low) during the reset. The core keeps its configuration, so traffic continues, and the COMMIT register reads 0 until the next commit completes.
+A ring reset alone returns the ring registers and the committed copy to their reset values and the transfers to idle. The ring output is idle (``ring_out_frame`` low) from the first ``ring_clk`` edge after the pin falls until the edge after the reset ends. After a ring reset the node acts on frames whose first byte is sampled at or after the edge on which the reset ends. A frame still running at that edge is read as if it started there, so a frame of four bytes or more may then act on its later bytes. The core keeps its configuration, so traffic continues, and the COMMIT register reads 0 until the next commit completes.
 
 Order where requests meet
 -------------------------
@@ -461,6 +461,6 @@ Order where requests meet
 - Motion write against lookup on one SRAM. A lookup wins the SRAM. A waiting write that has waited 8 cycles takes it, and ``mreq_ready`` is low for one cycle just before. A lookup sees a write only once the write has reached the SRAM, and before then it is answered ``not yet written``.
 - A lookup for motion that is not stored. It is answered ``not yet written`` or ``lost`` as the specification's status rules say, never with stale data.
 - The macroblock buffer's clients. Intake writes, filter reads and writes, row-buffer transfers and upsampler reads share one port in a fixed priority. The order between clients has no effect on the outputs, which depend only on the macroblock data and headers.
-- A commit during traffic. The new set is loaded by the core when its transfer arrives and is applied at the next picture start. Macroblocks of the current picture use the old set.
+- A commit during traffic. The new set is loaded by the core when its transfer arrives. A picture whose ``pic_start`` header was transferred before the load keeps the old set for every macroblock, however long they wait inside the block, and the new set applies from the next picture whose header is transferred after the load.
 - A ring access during a core reset. Ring reads and writes proceed. A commit started during a core reset completes once the core leaves reset and acknowledges the transfer, and COMMIT busy stays set until then.
-- Two commits in a row. A commit written while another is busy is ignored. A commit that completes is loaded by the core even if the core is in the middle of a picture, and the last loaded set is the one applied at the next picture start.
+- Two commits in a row. A commit written while another is busy is ignored. A commit that completes is loaded by the core even if the core is in the middle of a picture, and a picture takes the set loaded last when its ``pic_start`` header is transferred.

@@ -94,16 +94,17 @@ Each 4x4 block of base motion is one 32-bit entry, and a 128-bit word holds one 
 
 Each parity has one row slot, with a state (empty, live or released), a tag (picture number and base row) and a written bit for every macroblock column. Picture numbers are compared in decode order: P is newer than Q when ``(P - Q) mod 256`` lies in 1 to 127. A row tag (P, Y) is later than (Q, Z) when P is newer than Q, or P = Q and Y > Z.
 
-- Writes. A macroblock's motion goes to the slot of its row's parity. If the slot is empty, or released with a tag earlier than (P, Y), the write claims it: state live, tag (P, Y), every written bit clear. If the slot is live with the same tag, the write proceeds. If the slot is released with tag (P, Y) or a later one, the motion is dropped, so that lookups of a released row stay lost. If it is live with another tag, the write waits, with ``bmv_ready`` low once the write buffer is full. A macroblock's written bit is set when its four words have reached the memories. A write that has waited 8 cycles for a lookup takes the memory. ``mreq_ready`` is low for one cycle so that no lookup is accepted for that memory cycle, which is the cycle before the write because of the port register. Motion beats are counted after a kept header: the 8 beats that follow it are taken as entries whatever ``bmv_first`` says, and a beat without ``bmv_first`` where a header is due is dropped.
-- Release. Every request, lookup or advance, naming picture P and base row Y inside the active picture releases each live slot whose tag is earlier than (P, Y). A request outside the active picture releases nothing. A released slot keeps its tag. The compensator never names a picture 128 or more pictures away from the newest one sent on ``bmv_``, so the order of picture numbers is always defined.
-- Status of a lookup for (P, Y, X), in this order. Lost if ``emb_x`` is at or beyond twice the active width or ``emb_y`` at or beyond twice the active height. Lost if the slot of Y's parity is empty, a picture has been accepted on ``bmv_`` since the last core reset, and P is older than the first one. (Once the slot has been claimed, its later tag answers such a lookup, and the test on the first picture would wrap after 128 pictures.) With the slot of Y's parity: valid or intra if it is live with tag (P, Y) and X is written (intra when the entry's ref_idx is negative); not yet written if it is live with tag (P, Y) and X is not written; lost if its tag equals (P, Y) and it is released, or its tag is later than (P, Y); not yet written otherwise.
-- Motion whose last ``bmv_`` beat was accepted at edge n is seen by every lookup accepted at edge n+32 or later, unless its write waits for a slot. Lookups accepted before the header beat of that motion see it as not written.
+- Writes. A macroblock's motion goes to the slot of its row's parity. If the slot is empty, or released with a tag earlier than (P, Y), the write claims it: state live, tag (P, Y), every written bit clear. If the slot is live with the same tag, the write proceeds. If the slot is released with tag (P, Y) or a later one, the motion is dropped, so that lookups of a released row stay lost. If it is live with another tag, the write waits. ``bmv_ready`` then falls at the edge after the waiting macroblock's last beat, so the only further beat that the write buffer takes is a header transferred at that same edge. A macroblock's written bit is set when its four words have reached the memories. A write that has waited 8 cycles for a lookup takes the memory. ``mreq_ready`` is low for one cycle so that no lookup is accepted for that memory cycle, which is the cycle before the write because of the port register. Motion beats are counted after a kept header: the 8 beats that follow it are taken as entries whatever ``bmv_first`` says, and a beat without ``bmv_first`` where a header is due is dropped.
+- Picture size. The unit keeps the size of the latest picture started on ``bmv_`` (a header with ``pic_start`` taken) and of the one started before it. Each slot keeps, with its tag, the size of its own picture, which it takes when it is claimed: the previous picture's size if the claiming macroblock names the previous picture and not the latest, else the latest picture's size. A request naming picture P is judged against the size of a non-empty slot whose tag names P (the slot of Y's parity first, then the other), else the previous picture's size if P is the previous picture and not the latest, else the latest picture's size. Until the first picture starts after a core reset, the latest size is that of the first set loaded. A request is outside its picture if ``emb_x`` is at or beyond twice that width or ``emb_y`` at or beyond twice that height. An advance is outside by the same test on ``emb_x`` and ``emb_y`` as a lookup.
+- Release. Every request, lookup or advance, naming picture P and base row Y inside its picture releases each live slot whose tag is earlier than (P, Y). A request outside its picture releases nothing. A released slot keeps its tag. The compensator never names a picture 128 or more pictures away from the newest one sent on ``bmv_``, so the order of picture numbers is always defined.
+- Status of a lookup for (P, Y, X), in this order. Lost if the lookup is outside its picture. Lost if the slot of Y's parity is empty, a picture has been accepted on ``bmv_`` since the last core reset, and P is older than the first one. (Once the slot has been claimed, its later tag answers such a lookup, and the test on the first picture would wrap after 128 pictures.) With the slot of Y's parity: valid or intra if it is live with tag (P, Y) and X is written (intra when the entry's ref_idx is negative); not yet written if it is live with tag (P, Y) and X is not written; lost if its tag equals (P, Y) and it is released, or its tag is later than (P, Y); not yet written otherwise.
+- Motion whose last ``bmv_`` beat was accepted at edge n is seen by every lookup accepted at edge n+32 or later. If its write waits for a slot, it is seen by every lookup accepted 32 cycles or more after the request that frees the slot, or from n+32 if that is later. Lookups accepted before the header beat of that motion see it as not written.
 - A lookup answered valid or intra carries the entry's mvx and mvy doubled, its ref_idx, and the partition inferred from the four entries of the word. An advance is answered valid with zero fields, inside the picture or not.
 
 Configuration
 -------------
 
-The ring registers WIDTH, HEIGHT, CROP_BOTTOM and CTRL reach the core as one set through a commit. The intra path and the motion unit each keep an active copy. A set loaded in the same cycle as a picture-start header applies to that picture. A loaded set becomes active in the intra path at the next ``bpix_`` header with ``pic_start`` set, and in the motion unit at the next ``bmv_`` header with ``pic_start`` set. After a core reset the core holds no set, requests one, and makes the first set it loads active at once in both places.
+The ring registers WIDTH, HEIGHT, CROP_BOTTOM and CTRL reach the core as one set through a commit, and the core keeps the set it loaded last. Every ``bpix_`` beat carries, through the port register and the skid buffer, the set loaded last at the edge that transferred it. A header with ``pic_start`` set gives its set to its picture, and the other macroblocks of the picture take the same set however long they wait in the intake. The motion unit decodes a ``bmv_`` header one edge after its transfer with no buffer between, so a ``bmv_`` picture takes its set by the same rule. The interface note gives the rule under Register ring. After a core reset the core holds no set, requests one, and keeps its readies low until it has loaded one.
 
 The ring to core transfer is a four-phase handshake. The ring side raises its request with the committed copy held still. The core loads the set on the synchronized request's rising edge and raises its acknowledge, the ring side drops its request on seeing the acknowledge, and the core drops the acknowledge on seeing the request low. A commit starts a transfer, and so does a resend request that the core raises after each core reset until it has loaded a set. Status counters return from core to ring by a second handshake of the same kind, started by the core every 256 cycles.
 
@@ -115,7 +116,7 @@ The resets and their effect at the ports are in the interface note. Inside the c
 Clock gating and scan
 ---------------------
 
-Registers with an enable are clock gated by integrated clock gates inserted in synthesis, and each gate's test enable is driven from ``scan_en`` so that every gate is open in the shift mode. Scan flops replace every flop after synthesis, with 15 chains on ``core_clk`` (``scan_in`` and ``scan_out`` bits 0 to 14) and one chain on ``ring_clk`` (bit 15).
+Registers with an enable are clock gated by integrated clock gates inserted in synthesis, and each gate's test enable is driven from ``scan_en`` so that every gate is open in the shift mode. Scan flops replace every flop after synthesis except the four flops of the two reset synchronizers, which have an asynchronous clear and stay out of the chains. There are 15 chains on ``core_clk`` (``scan_in`` and ``scan_out`` bits 0 to 14) and one chain on ``ring_clk`` (bit 15).
 
 Synthesis keeps every register under its RTL name and encoding, because the netlist is proved against the RTL register by register. Arrays of flops are mapped word by word before coarse synthesis, and state machines are not recoded.
 

@@ -430,9 +430,10 @@ class Result:
 
 
 class IntraPath:
-    """Deblocking, window and upsampling in arrival order.  The first set
-    loaded after a reset is active at once, later sets from the next picture
-    start."""
+    """Deblocking, window and upsampling in arrival order.  push() stands for
+    the transfer of a macroblock's header on bpix_, so a picture takes the set
+    loaded last before its pic_start header, however long the header would
+    wait inside the block."""
 
     def __init__(self, config):
         self.loaded = config
@@ -828,6 +829,7 @@ class RowSlotState:
     state: str = "empty"       # empty, live or released
     tag: tuple = None          # (pic_num, base row)
     written: set = field(default_factory=set)
+    size: Config = None        # set of the tag's picture
 
 
 def slot_status(slot, pic_num, row, column):
@@ -842,13 +844,17 @@ def slot_status(slot, pic_num, row, column):
 
 
 class MotionUnit:
-    """Cycle-free motion storage.  write() stands for the moment a
-    macroblock's four words reach the memories, request() for a request
-    accepted after every earlier write has become visible."""
+    """Cycle-free motion storage.  accept_header() stands for the transfer of
+    a header on bmv_, write() for the moment a macroblock's four words reach
+    the memories, request() for a request accepted after every earlier write
+    has become visible.  A request is judged against the size of the picture
+    that it names."""
 
     def __init__(self, config):
         self.loaded = config
-        self.active = config
+        self.latest_size = config       # first set loaded until a picture starts
+        self.latest_pic = None
+        self.previous = None            # (pic_num, set) of the picture before the latest
         self.slots = [RowSlotState(), RowSlotState()]
         self.memory = [[None] * 256 for _ in range(4)]
         self.first_pic = None
@@ -858,9 +864,23 @@ class MotionUnit:
 
     def accept_header(self, header):
         if header["pic_start"]:
-            self.active = self.loaded
+            if self.latest_pic is not None:
+                self.previous = (self.latest_pic, self.latest_size)
+            self.latest_pic = header["pic_num"]
+            self.latest_size = self.loaded
         if self.first_pic is None:
             self.first_pic = header["pic_num"]
+
+    def previous_only(self, pic_num):
+        return self.previous is not None and pic_num == self.previous[0] and pic_num != self.latest_pic
+
+    def picture_size(self, pic_num, row):
+        for slot in (self.slots[row & 1], self.slots[1 - (row & 1)]):
+            if slot.state != "empty" and slot.tag[0] == pic_num:
+                return slot.size
+        if self.previous_only(pic_num):
+            return self.previous[1]
+        return self.latest_size
 
     def write(self, header, entries):
         """Returns False while the slot is live with another row, so the
@@ -870,7 +890,9 @@ class MotionUnit:
         tag = (header["pic_num"], row)
         slot = self.slots[row & 1]
         if slot.state == "empty" or (slot.state == "released" and tag_later(tag, slot.tag)):
-            slot.state, slot.tag, slot.written = "live", tag, set()
+            # a record of the previous picture may still wait for its slot after the next header
+            size = self.previous[1] if self.previous_only(tag[0]) else self.latest_size
+            slot.state, slot.tag, slot.written, slot.size = "live", tag, set(), size
         elif slot.state == "released":
             # motion of a released row is dropped, so its lookups stay lost
             return True
@@ -888,7 +910,8 @@ class MotionUnit:
                 slot.state = "released"
 
     def outside(self, request):
-        return request["emb_x"] >= 2 * self.active.width or request["emb_y"] >= 2 * self.active.height
+        size = self.picture_size(request["pic_num"], request["emb_y"] >> 1)
+        return request["emb_x"] >= 2 * size.width or request["emb_y"] >= 2 * size.height
 
     def lookup_status(self, request):
         pic_num = request["pic_num"]
@@ -1094,6 +1117,50 @@ def check_motion():
     assert ask(0, 0, 2, 0, 9)["status"] == NOT_YET_WRITTEN
 
 
+def check_motion_sizes():
+    # picture 3 is 6 x 5, and 4 x 4 is loaded while its row 4 is still live
+    unit = MotionUnit(Config(width=6, height=5, crop_bottom=0, ctrl=1))
+    entries = [pack_entry(x, 2, 0) for x in range(16)]
+
+    def ask(kind, emb_x, emb_y, pic_num):
+        return to_fields(MRSP, unit.request(mreq_word(kind, emb_x, emb_y, 0, pic_num, 0)))["status"]
+
+    for y in range(5):
+        for x in range(6):
+            header = {"mb_x": x, "mb_y": y, "pic_num": 3, "pic_start": int(x == 0 and y == 0)}
+            unit.accept_header(header)
+            assert unit.write(header, entries)
+        for emb_x in range(12):
+            assert ask(0, emb_x, 2 * y, 3) == VALID
+    unit.load(Config(width=4, height=4, crop_bottom=0, ctrl=1))
+    start = {"mb_x": 0, "mb_y": 0, "pic_num": 4, "pic_start": 1}
+    unit.accept_header(start)
+    assert not unit.write(start, entries)
+
+    # picture 3 keeps its own size, and picture 4 or a later one has the new size
+    assert [ask(0, emb_x, 9, 3) for emb_x in range(13)] == [VALID] * 12 + [LOST]
+    assert ask(0, 8, 0, 4) == LOST and ask(0, 0, 8, 5) == LOST
+
+    # a request outside its own picture releases nothing
+    assert ask(1, 8, 0, 4) == VALID and not unit.write(start, entries)
+    assert ask(1, 0, 0, 4) == VALID and unit.write(start, entries)
+    assert ask(0, 0, 9, 3) == LOST and ask(0, 0, 0, 4) == VALID and ask(0, 7, 0, 4) == NOT_YET_WRITTEN
+
+    # a slot claimed by the previous picture after the next header takes the previous size
+    unit = MotionUnit(Config(width=6, height=5, crop_bottom=0, ctrl=1))
+    for y in (0, 1):
+        header = {"mb_x": 0, "mb_y": y, "pic_num": 7, "pic_start": int(y == 0)}
+        unit.accept_header(header)
+        assert unit.write(header, entries)
+    waiting = {"mb_x": 5, "mb_y": 2, "pic_num": 7, "pic_start": 0}
+    unit.accept_header(waiting)
+    assert not unit.write(waiting, entries)
+    unit.load(Config(width=2, height=2, crop_bottom=0, ctrl=1))
+    unit.accept_header({"mb_x": 0, "mb_y": 0, "pic_num": 8, "pic_start": 1})
+    assert ask(1, 0, 2, 7) == VALID and unit.write(waiting, entries)
+    assert ask(0, 10, 4, 7) == VALID
+
+
 def check_fields():
     header = Header(mb_x=119, mb_y=67, pic_num=200, pic_start=1, qp=51, qp_left=7, qp_top=33,
                     chroma_qp_offset=-12, alpha_offset=-6, beta_offset=6, filter_left=1,
@@ -1109,7 +1176,8 @@ def check_fields():
 
 
 SELF_CHECKS = (check_tables, check_flat_upsampling, check_impulse_upsampling, check_strong_filter,
-               check_normal_filter, check_partitions, check_picture_order, check_motion, check_fields)
+               check_normal_filter, check_partitions, check_picture_order, check_motion,
+               check_motion_sizes, check_fields)
 
 
 def selftest():
