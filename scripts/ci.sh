@@ -24,6 +24,8 @@ signoff_partial() {
 mkdir -p build/ci
 step model_selftest python3 model/ilp_model.py selftest
 step cases_current cases_current
+step powerup_check make powerup-check
+step powerup_check_fails make powerup-check-fails
 # The function checks read no flow result, so they run beside the flow and report after it.
 signoff_partial build/ci/function.log --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci \
   > /dev/null 2>&1 &
