@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=stall"
+      "+test=stall",
+      "+test=late_commit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,6 +36,10 @@ module ilp_tb_motion (
   localparam int MODE_FOLLOW = 1;
   localparam int MODE_DIRECT = 2;
 
+  localparam logic [1:0] DEMAND_NONE  = 2'd0;
+  localparam logic [1:0] DEMAND_FOUND = 2'd1;   // valid or intra
+  localparam logic [1:0] DEMAND_LOST  = 2'd2;
+
   initial begin
     bmv_valid = 1'b0;
     bmv_first = 1'b0;
@@ -230,10 +234,17 @@ module ilp_tb_motion (
   logic [7:0]   slot_picture [2][2];
   logic [7:0]   slot_row     [2][2];
   logic [255:0] slot_written [2][2];
+  logic [7:0]   slot_width   [2][2];      // size of the picture that claimed the slot
+  logic [7:0]   slot_height  [2][2];
   logic         first_known   [2];
   logic [7:0]   first_picture [2];
-  logic [7:0]   model_width   [2];
+  logic [7:0]   latest_picture [2];
+  logic [7:0]   model_width   [2];        // latest picture started, or the set after a reset
   logic [7:0]   model_height  [2];
+  logic         previous_known   [2];
+  logic [7:0]   previous_picture [2];
+  logic [7:0]   previous_width   [2];
+  logic [7:0]   previous_height  [2];
 
   logic [511:0] stored [logic [23:0]];      // motion by {picture, row, column}
 
@@ -278,11 +289,18 @@ module ilp_tb_motion (
         slot_picture[m][s] = '0;
         slot_row[m][s] = '0;
         slot_written[m][s] = '0;
+        slot_width[m][s] = '0;
+        slot_height[m][s] = '0;
       end
       first_known[m] = 1'b0;
       first_picture[m] = '0;
+      latest_picture[m] = '0;
       model_width[m] = loaded_width;
       model_height[m] = loaded_height;
+      previous_known[m] = 1'b0;
+      previous_picture[m] = '0;
+      previous_width[m] = '0;
+      previous_height[m] = '0;
     end
     early_queue.delete();
     late_queue.delete();
@@ -303,6 +321,11 @@ module ilp_tb_motion (
     return slot_state[m][s] == SLOT_LIVE && (slot_picture[m][s] != w.picture || slot_row[m][s] != w.row);
   endfunction
 
+  // A slot claimed for the picture before the latest one takes that picture's size.
+  function automatic logic names_previous(input int p, input logic [7:0] picture);
+    return previous_known[p] && picture == previous_picture[p] && !(first_known[p] && picture == latest_picture[p]);
+  endfunction
+
   function automatic void claim(input int m, input write_t w);
     int s = int'(w.row[0]);
     if (slot_state[m][s] != SLOT_LIVE) begin
@@ -310,6 +333,8 @@ module ilp_tb_motion (
       slot_picture[m][s] = w.picture;
       slot_row[m][s] = w.row;
       slot_written[m][s] = '0;
+      slot_width[m][s] = names_previous(m, w.picture) ? previous_width[m] : model_width[m];
+      slot_height[m][s] = names_previous(m, w.picture) ? previous_height[m] : model_height[m];
     end
   endfunction
 
@@ -320,6 +345,11 @@ module ilp_tb_motion (
   endfunction
 
   function automatic void start_picture(input int m, input write_t w);
+    previous_known[m] = first_known[m];
+    previous_picture[m] = latest_picture[m];
+    previous_width[m] = model_width[m];
+    previous_height[m] = model_height[m];
+    latest_picture[m] = w.picture;
     model_width[m] = w.width;
     model_height[m] = w.height;
     if (!first_known[m]) begin
@@ -348,14 +378,34 @@ module ilp_tb_motion (
     return 2'd3;
   endfunction
 
-  // The picture state (active size, first picture) and the slot state change at different
+  // The size a lookup is judged against: that of a slot holding the named picture (the row's own
+  // slot first), else that of the previous picture when it is named, else the latest picture's.
+  function automatic logic outside(input int p, input int m, input logic [7:0] picture, input logic [7:0] emb_x,
+                                   input logic [7:0] emb_y);
+    int         s = int'(emb_y[1]);
+    logic [7:0] width = model_width[p];
+    logic [7:0] height = model_height[p];
+    if (slot_state[m][s] != SLOT_EMPTY && slot_picture[m][s] == picture) begin
+      width = slot_width[m][s];
+      height = slot_height[m][s];
+    end else if (slot_state[m][1 - s] != SLOT_EMPTY && slot_picture[m][1 - s] == picture) begin
+      width = slot_width[m][1 - s];
+      height = slot_height[m][1 - s];
+    end else if (names_previous(p, picture)) begin
+      width = previous_width[p];
+      height = previous_height[p];
+    end
+    return {1'b0, emb_x} >= {width, 1'b0} || {1'b0, emb_y} >= {height, 1'b0};
+  endfunction
+
+  // The picture state (latest sizes, first picture) and the slot state change at different
   // times, so a lookup may see either copy of each: p picks the picture state, m the slots.
   function automatic logic [1:0] lookup_status(input int p, input int m, input logic [7:0] picture, input logic [7:0] emb_x,
                                                input logic [7:0] emb_y);
     logic [7:0] row = emb_y >> 1;
     logic [7:0] column = emb_x >> 1;
     int         s = int'(row[0]);
-    if ({1'b0, emb_x} >= {model_width[p], 1'b0} || {1'b0, emb_y} >= {model_height[p], 1'b0})
+    if (outside(p, m, picture, emb_x, emb_y))
       return STATUS_LOST;
     if (first_known[p] && newer(first_picture[p], picture))
       return STATUS_LOST;
@@ -407,6 +457,8 @@ module ilp_tb_motion (
   logic        need_advance = 1'b1;
   int          sweep_column = 0;
   logic [31:0] direct_queue [$];
+  logic [1:0]  direct_demand [$];        // status that a direct request must get, beside the model's
+  logic [1:0]  mreq_demand = DEMAND_NONE;
   logic [4:0]  next_tag = '0;
 
   function automatic logic [31:0] request_word(input logic kind, input int emb_x, input int emb_y, input int block,
@@ -461,17 +513,34 @@ module ilp_tb_motion (
 
   task automatic push_lookup(input logic [7:0] picture, input int emb_x, input int emb_y, input int block);
     direct_queue.push_back(request_word(1'b0, emb_x, emb_y, block, picture));
+    direct_demand.push_back(DEMAND_NONE);
+  endtask
+
+  task automatic push_stored_lookup(input logic [7:0] picture, input int emb_x, input int emb_y, input int block);
+    direct_queue.push_back(request_word(1'b0, emb_x, emb_y, block, picture));
+    direct_demand.push_back(DEMAND_FOUND);
+  endtask
+
+  task automatic push_lost_lookup(input logic [7:0] picture, input int emb_x, input int emb_y, input int block);
+    direct_queue.push_back(request_word(1'b0, emb_x, emb_y, block, picture));
+    direct_demand.push_back(DEMAND_LOST);
   endtask
 
   task automatic push_advance(input logic [7:0] picture, input int emb_y);
     direct_queue.push_back(request_word(1'b1, 0, emb_y, 0, picture));
+    direct_demand.push_back(DEMAND_NONE);
   endtask
+
+  function automatic logic row_written(input logic [7:0] picture, input int row);
+    return plan_index.exists({picture, row[7:0]}) && row_finished(plan_index[{picture, row[7:0]}]);
+  endfunction
 
   // RESPONSE EXPECTATIONS
   typedef struct packed {
     logic [31:0]      due_cycle;
     logic [31:0]      accept_cycle;
     logic [31:0]      request;
+    logic [1:0]       demand;
     logic [3:0][63:0] response;     // every answer that the rules allow at this time
   } expectation_t;
 
@@ -541,6 +610,12 @@ module ilp_tb_motion (
           if (pin_history[2] && pin_history[1])
             fail($sformatf("no response 5 cycles after the request accepted at cycle %0d (%s)", expected[0].accept_cycle,
                            describe(expected[0].request)));
+        end else if (expected[0].demand == DEMAND_FOUND && mrsp_data[36]) begin
+          fail($sformatf("stored motion not found for the request accepted at cycle %0d (%s): expected status 0 or 1, seen %h (status %0d)",
+                         expected[0].accept_cycle, describe(expected[0].request), mrsp_data, mrsp_data[36:35]));
+        end else if (expected[0].demand == DEMAND_LOST && mrsp_data[36:35] != STATUS_LOST) begin
+          fail($sformatf("lookup not lost for the request accepted at cycle %0d (%s): expected status 3, seen %h (status %0d)",
+                         expected[0].accept_cycle, describe(expected[0].request), mrsp_data, mrsp_data[36:35]));
         end else if (mrsp_data !== expected[0].response[0] && mrsp_data !== expected[0].response[1]
                      && mrsp_data !== expected[0].response[2] && mrsp_data !== expected[0].response[3]) begin
           fail($sformatf("mrsp_ mismatch for the request accepted at cycle %0d (%s): expected %s, seen %h (status %0d)",
@@ -660,8 +735,10 @@ module ilp_tb_motion (
           for (int m = 0; m < 2; m++)
             responses[2 * p + m] = expected_response(p, m, request);
         for (int m = 0; m < 2; m++)
-          release_rows(m, request[26:19], request[16:9] >> 1);
-        expected.push_back('{due_cycle: cycle + 5, accept_cycle: cycle, request: request, response: responses});
+          if (!outside(m, m, request[26:19], request[8:1], request[16:9]))
+            release_rows(m, request[26:19], request[16:9] >> 1);
+        expected.push_back('{due_cycle: cycle + 5, accept_cycle: cycle, request: request, demand: mreq_demand,
+                             response: responses});
         requests_accepted++;
       end
 
@@ -741,9 +818,11 @@ module ilp_tb_motion (
       if (request_mode == MODE_FOLLOW && plan.size() > 0 && !(request_gaps && next_random() % 3 == 0)) begin
         mreq_valid <= 1'b1;
         mreq_data <= follow_request();
+        mreq_demand <= DEMAND_NONE;
       end else if (request_mode == MODE_DIRECT && direct_queue.size() > 0 && !(request_gaps && next_random() % 3 == 0)) begin
         mreq_valid <= 1'b1;
         mreq_data <= direct_queue.pop_front();
+        mreq_demand <= direct_demand.pop_front();
       end else begin
         mreq_valid <= 1'b0;
       end

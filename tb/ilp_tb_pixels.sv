@@ -27,6 +27,8 @@ module ilp_tb_pixels (
   int          expected_position [$];         // beat number inside its macroblock
   int          expected_segment [$];
   logic        expected_free [$];             // sample beat whose values are undefined
+  int          expected_copy [$];             // earlier beat whose data this one must repeat, or -1
+  logic [255:0] seen_beat [int];              // data of the free beats, as they left
 
   initial begin
     bpix_valid = 1'b0;
@@ -118,6 +120,7 @@ module ilp_tb_pixels (
         expected_position.push_back(position);
         expected_segment.push_back(segment_name.size() - 1);
         expected_free.push_back(1'b0);
+        expected_copy.push_back(-1);
         position++;
       end
       $fclose(file);
@@ -134,6 +137,10 @@ module ilp_tb_pixels (
 
   // Segments built by the bench itself, after the case files.
   task automatic append_segment(input string name, input int width, input int height, input int crop, input int ctrl);
+    if (segment_name.size() == 0) begin
+      segment_source_start.push_back(0);
+      segment_expected_start.push_back(0);
+    end
     segment_name.push_back(name);
     segment_width.push_back(width);
     segment_height.push_back(height);
@@ -143,8 +150,10 @@ module ilp_tb_pixels (
     segment_expected_start.push_back(expected_beat.size());
   endtask
 
-  // A macroblock of ramp samples whose output is checked by its header and beat count alone.
-  task automatic append_macroblock(input logic [63:0] header, input int beats_out);
+  // A macroblock of ramp samples whose output is checked by its header and beat count alone, or
+  // also by its samples, which must repeat those of the macroblock whose header beat is at
+  // repeat_of (-1 for none).
+  task automatic append_macroblock(input logic [63:0] header, input int beats_out, input int repeat_of = -1);
     int segment = segment_name.size() - 1;
     int macroblock = expected_beat.size() > 0 ? expected_macroblock[expected_beat.size() - 1] + 1 : 0;
     source_beat.push_back({1'b1, 64'd0, header});
@@ -155,7 +164,8 @@ module ilp_tb_pixels (
       expected_macroblock.push_back(macroblock);
       expected_position.push_back(beat);
       expected_segment.push_back(segment);
-      expected_free.push_back(beat > 0);
+      expected_free.push_back(beat > 0 && repeat_of < 0);
+      expected_copy.push_back(beat > 0 && repeat_of >= 0 ? repeat_of + beat : -1);
     end
     segment_source_start[segment + 1] = source_beat.size();
     segment_expected_start[segment + 1] = expected_beat.size();
@@ -192,6 +202,7 @@ module ilp_tb_pixels (
   logic        ready_random = 1'b0;
   logic        slow_narrow_sink = 1'b0;   // pred_ready one cycle in three on one-column segments
   logic        sink_held = 1'b0;          // pred_ready low whatever the other modes say
+  logic        sink_sparse = 1'b0;        // pred_ready high one cycle in twenty
 
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -219,6 +230,11 @@ module ilp_tb_pixels (
 
   task automatic stream(input int first, input int last);
     source_index = segment_source_start[first];
+    source_end = segment_source_start[last + 1];
+  endtask
+
+  // More segments behind those being sent.
+  task automatic extend(input int last);
     source_end = segment_source_start[last + 1];
   endtask
 
@@ -266,12 +282,24 @@ module ilp_tb_pixels (
       if (pred_valid && pred_ready) begin
         if (check_index >= check_end)
           fail($sformatf("pred_ beat after the last expected one: first=%0d data=%h", pred_first, pred_data));
-        if (expected_free[check_index] ? pred_first !== 1'b0 : {pred_first, pred_data} !== expected_beat[check_index])
+        if (expected_copy[check_index] >= 0 && !seen_beat.exists(expected_copy[check_index]))
+          fail($sformatf("bench sequence error: pred_ beat %0d repeats beat %0d, which has not been seen", check_index,
+                         expected_copy[check_index]));
+        if (expected_copy[check_index] >= 0
+            && (pred_first !== 1'b0 || pred_data !== seen_beat[expected_copy[check_index]]))
+          fail($sformatf("pred_ beat %0d mismatch (segment %s, macroblock %0d, beat %0d): expected first=0 data=%h as pred_ beat %0d, seen first=%0d data=%h",
+                         check_index, segment_name[segment_of(check_index)], expected_macroblock[check_index],
+                         expected_position[check_index], seen_beat[expected_copy[check_index]], expected_copy[check_index],
+                         pred_first, pred_data));
+        if (expected_copy[check_index] < 0
+            && (expected_free[check_index] ? pred_first !== 1'b0 : {pred_first, pred_data} !== expected_beat[check_index]))
           fail($sformatf("pred_ beat %0d mismatch (segment %s, line %0d of pred.hex, macroblock %0d, beat %0d): expected first=%0d data=%h, seen first=%0d data=%h",
                          check_index, segment_name[segment_of(check_index)],
                          check_index - segment_expected_start[segment_of(check_index)] + 1, expected_macroblock[check_index],
                          expected_position[check_index], expected_beat[check_index][256], expected_beat[check_index][255:0],
                          pred_first, pred_data));
+        if (expected_free[check_index])
+          seen_beat[check_index] = pred_data;
         if (pred_first) begin
           header_cycle.push_back(cycle);
           header_time.push_back($realtime);
@@ -284,6 +312,8 @@ module ilp_tb_pixels (
 
     if (sink_held)
       pred_ready <= 1'b0;
+    else if (sink_sparse)
+      pred_ready <= next_random() % 20 == 0;
     else if (!ready_random)
       pred_ready <= 1'b1;
     else if (slow_narrow_sink && check_index < check_end && segment_width[expected_segment[check_index]] == 1)

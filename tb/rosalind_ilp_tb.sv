@@ -175,8 +175,8 @@ module rosalind_ilp_tb;
   endtask
 
   // RESET CHECKS
-  // The synchronizers put the logic in reset from the third edge after the pin falls, so flop
-  // outputs show it from the fourth edge until the third edge after the pin rises. The readies
+  // The pin asserts the reset at once, so flops take it at the first edge while the pin is low and
+  // show it from the second edge until the third edge after the pin rises. The readies
   // then stay low until the core has a set, and the ring side must have run for at least one
   // ring_clk edge after the core left reset to send one.
   logic        reset_checks = 1'b0;
@@ -203,13 +203,13 @@ module rosalind_ilp_tb;
   always @(posedge core_clk) begin
     core_pins = {core_pins[5:0], core_rst_n};
     if (reset_checks) begin
-      if (!core_pins[3]) begin
+      if (!(&core_pins[3:1])) begin
         if (bpix_ready || bmv_ready || mreq_ready)
           fail($sformatf("ready high while the core is in reset: bpix_ready %0d bmv_ready %0d mreq_ready %0d",
                          bpix_ready, bmv_ready, mreq_ready));
         if (pred_valid || mrsp_valid)
           fail($sformatf("valid high while the core is in reset: pred_valid %0d mrsp_valid %0d", pred_valid, mrsp_valid));
-        if (core_pins[2] && expect_core_offers) begin
+        if (core_pins[2] && !core_pins[3] && expect_core_offers) begin
           if (!(bpix_valid && bmv_valid && mreq_valid))
             fail("bench sequence error: a source does not offer in the first cycle after the core reset");
           expect_core_offers = 1'b0;
@@ -472,6 +472,182 @@ module rosalind_ilp_tb;
   localparam int MOTION_WIDTH = 6;
   localparam int MOTION_HEIGHT = 4;     // even, so row 0 of the next picture fits while the last row is held
 
+  // PICTURE SIZES
+  // Lookups are judged against the size of the picture that they name. Row 4 of a 6x5 picture is
+  // held live while a 4x4 set is committed and the first write of the next picture waits for its
+  // slot, and every column of it must still be found.
+  localparam logic [7:0] SHRINK_PICTURE = 8'hf9;
+
+  task automatic wait_motion_header(input logic [7:0] picture);
+    do
+      @(negedge core_clk);
+    while (!(bmv_valid && bmv_ready && bmv_first && bmv_data[24] && bmv_data[23:16] == picture));
+    @(posedge core_clk);
+  endtask
+
+  task automatic follow_to_end(input logic [7:0] picture);
+    motion.follow_row = motion.plan_index[{picture, 8'd0}];
+    motion.need_advance = 1'b1;
+    motion.request_mode = MODE_FOLLOW;
+    wait_motion_written();
+    wait_follow_row(motion.plan.size() - 1);
+    wait_core(64);
+    motion.request_mode = MODE_DIRECT;
+  endtask
+
+  task automatic check_shrink();
+    logic [7:0] next_picture = SHRINK_PICTURE + 8'd1;
+
+    ring.configure(6, 5, 0, 3);
+    motion.request_mode = MODE_DIRECT;
+    motion.queue_picture(SHRINK_PICTURE, 6, 5);
+    for (int y = 0; y < 5; y++) begin
+      while (!motion.row_written(SHRINK_PICTURE, y))
+        @(posedge core_clk);
+      for (int x = 0; x < 12; x++)
+        motion.push_stored_lookup(SHRINK_PICTURE, x, 2 * y, x % 4);
+      wait_motion_quiet();
+    end
+
+    // smaller set, then the next picture's header
+    ring.write(REG_WIDTH, 8'd4);
+    ring.write(REG_HEIGHT, 8'd4);
+    ring.commit();
+    ring.wait_loaded();
+    motion.queue_picture(next_picture, 4, 4);
+    wait_motion_header(next_picture);
+    wait_core(40);
+    for (int x = 0; x < 12; x++)
+      for (int block = 0; block < 4; block++)
+        motion.push_stored_lookup(SHRINK_PICTURE, x, 9, block);
+    wait_motion_quiet();
+
+    // requests beyond the picture that they name release nothing
+    motion.push_lost_lookup(next_picture, 8, 0, 1);
+    motion.push_lost_lookup(SHRINK_PICTURE, 0, 10, 2);
+    motion.push_advance(next_picture, 8);
+    for (int x = 0; x < 12; x++)
+      motion.push_stored_lookup(SHRINK_PICTURE, x, 8, x % 4);
+    wait_motion_quiet();
+    $display("picture sizes: row 4 of picture %0d found in every column after a 4x4 commit", SHRINK_PICTURE);
+
+    // the advance frees the slot for the next picture
+    motion.push_advance(next_picture, 0);
+    wait_motion_quiet();
+    follow_to_end(next_picture);
+  endtask
+
+  // A 1x3 picture and a 1x1 one. Once the 1x1 picture is the previous one and neither slot holds
+  // it, its row 1 lies outside it, although the latest picture is 6x4 and the slot of that row
+  // holds an earlier row.
+  task automatic check_previous_size();
+    logic [7:0] tall_picture = SHRINK_PICTURE + 8'd2;
+    logic [7:0] small_picture = SHRINK_PICTURE + 8'd3;
+    logic [7:0] last_picture = SHRINK_PICTURE + 8'd4;
+
+    ring.configure(1, 3, 0, 3);
+    motion.queue_picture(tall_picture, 1, 3);
+    motion.push_advance(tall_picture, 0);
+    for (int y = 0; y < 3; y++) begin
+      while (!motion.row_written(tall_picture, y))
+        @(posedge core_clk);
+      for (int x = 0; x < 2; x++)
+        motion.push_stored_lookup(tall_picture, x, 2 * y + x, 3 - y);
+      wait_motion_quiet();
+    end
+    motion.push_lost_lookup(tall_picture, 2, 4, 0);
+    motion.push_lost_lookup(tall_picture, 0, 6, 0);
+
+    ring.configure(1, 1, 0, 3);
+    motion.queue_picture(small_picture, 1, 1);
+    motion.push_advance(small_picture, 0);
+    while (!motion.row_written(small_picture, 0))
+      @(posedge core_clk);
+    motion.push_stored_lookup(small_picture, 1, 1, 1);
+    wait_motion_quiet();
+
+    ring.configure(MOTION_WIDTH, MOTION_HEIGHT, 0, 3);
+    motion.queue_row(last_picture, 0, MOTION_WIDTH, MOTION_HEIGHT);
+    motion.push_advance(last_picture, 0);
+    while (!motion.row_written(last_picture, 0))
+      @(posedge core_clk);
+    for (int x = 0; x < 2; x++)
+      motion.push_lost_lookup(small_picture, x, 2, x);
+    motion.push_lost_lookup(small_picture, 0, 3, 2);
+    wait_motion_quiet();
+    for (int y = 1; y < MOTION_HEIGHT; y++)
+      motion.queue_row(last_picture, y, MOTION_WIDTH, MOTION_HEIGHT);
+    follow_to_end(last_picture);
+  endtask
+
+  // A 1x5 picture whose row 4 waits for the even slot, which row 2 holds live, and a 1x2 picture
+  // whose header follows the last beat of that row at once. The write buffer takes the header while
+  // row 4 waits, so row 4 claims its slot after the smaller picture has started and must keep the
+  // size of its own picture.
+  localparam logic [7:0] WAITING_PICTURE = 8'h06;
+
+  task automatic check_previous_claim();
+    logic [7:0] next_picture = WAITING_PICTURE + 8'd1;
+    int         last = -1;
+    int         header_cycle;
+
+    ring.configure(1, 5, 0, 3);
+    motion.queue_picture(WAITING_PICTURE, 1, 5);
+    motion.push_advance(WAITING_PICTURE, 0);
+    wait_motion_header(WAITING_PICTURE);
+
+    // smaller set before the next header
+    ring.write(REG_HEIGHT, 8'd2);
+    ring.commit();
+    ring.wait_loaded();
+    motion.queue_picture(next_picture, 1, 2);
+
+    // rows 1 and 2 release rows 0 and 1, so row 4 waits behind row 2
+    for (int y = 1; y <= 2; y++) begin
+      while (!motion.row_written(WAITING_PICTURE, y))
+        @(posedge core_clk);
+      motion.push_stored_lookup(WAITING_PICTURE, 0, 2 * y, y);
+    end
+
+    // The header must be taken in the cycle after the last beat of row 4, while row 4 is unclaimed,
+    // because a header offered later waits for the quadrants that row 4 holds.
+    do
+      @(negedge core_clk);
+    while (!(bmv_valid && bmv_ready && bmv_first && bmv_data[23:16] == next_picture));
+    for (int i = 0; i < motion.writes.size(); i++)
+      if (motion.writes[i].picture == WAITING_PICTURE && motion.writes[i].row == 8'd4)
+        last = i;
+    if (last < 0 || !motion.writes[last].complete || motion.writes[last].last_cycle != motion.cycle
+        || motion.writes[last].early_claimed)
+      fail($sformatf("bench sequence error: the header of picture %0d was not taken right after row 4 of picture %0d while that row waited for its slot",
+                     next_picture, WAITING_PICTURE));
+    header_cycle = motion.cycle + 1;
+    wait_core(40);
+    if (motion.writes[last].early_claimed)
+      fail($sformatf("bench sequence error: row 4 of picture %0d claimed its slot before row 3 was looked up", WAITING_PICTURE));
+
+    // row 3 releases row 2, and row 4 is judged as 1x5
+    while (!motion.row_written(WAITING_PICTURE, 3))
+      @(posedge core_clk);
+    motion.push_stored_lookup(WAITING_PICTURE, 1, 6, 0);
+    while (!motion.row_written(WAITING_PICTURE, 4))
+      @(posedge core_clk);
+    for (int y = 8; y < 10; y++)
+      for (int x = 0; x < 2; x++)
+        for (int block = 0; block < 4; block++)
+          motion.push_stored_lookup(WAITING_PICTURE, x, y, block);
+    motion.push_lost_lookup(WAITING_PICTURE, 0, 10, 0);
+    motion.push_lost_lookup(next_picture, 0, 4, 1);
+    wait_motion_quiet();
+    $display("previous picture claim: header of picture %0d taken at cycle %0d, right after row 4 of picture %0d, which was found after its claim",
+             next_picture, header_cycle, WAITING_PICTURE);
+
+    motion.push_advance(next_picture, 0);
+    wait_motion_quiet();
+    follow_to_end(next_picture);
+    wait_motion_quiet();
+  endtask
+
   task automatic run_motion();
     int unsigned stall_bound, longest_bound, request_stall_bound;
     string       quadrants [2] = '{"top", "bottom"};
@@ -488,6 +664,9 @@ module rosalind_ilp_tb;
     motion.push_lookup(8'h41, 0, 0, 2);
     motion.push_advance(8'hfe, 0);
     wait_motion_quiet();
+
+    check_shrink();
+    check_previous_size();
 
     // A request every cycle on the row being written, all on the memory being written. The top
     // quadrants' memory takes them for two pictures, then the bottom quadrants' memory.
@@ -550,6 +729,8 @@ module rosalind_ilp_tb;
     for (int y = 2 * 68; y < 256; y += 13)
       motion.push_lookup(8'h05, y % 4, y, 1);
     wait_motion_quiet();
+
+    check_previous_claim();
     motion.report();
   endtask
 
@@ -897,6 +1078,89 @@ module rosalind_ilp_tb;
                             pixels.macroblocks_in(0, pixels.segments() - 1));
   endtask
 
+  // RUN: LATE COMMIT
+  // Set A (7x1, cropping only, 42 beats a macroblock) is active when the header of picture N+1
+  // enters the intake behind the macroblocks of picture N. Set B (CROP_BOTTOM 4, so 36 beats, and
+  // deblocking on) is committed after that header was transferred, while it still waits inside.
+  // N+1 must keep A, which the samples show as well: they must repeat those of N, whose
+  // macroblocks are the same. B applies from N+2, whose filtered edges must change its samples.
+  localparam int         LATE_WIDTH = 7;
+  localparam logic [7:0] LATE_PICTURE = 8'h70;
+
+  function automatic logic [63:0] late_header(input int picture, input int column);
+    logic [63:0] header = '0;
+    header[7:0] = 8'(column);
+    header[23:16] = LATE_PICTURE + 8'(picture);
+    header[24] = column == 0;
+    header[30:25] = 6'd30;
+    header[36:31] = 6'd30;
+    header[42:37] = 6'd30;
+    header[57] = column > 0;
+    header[59] = column > 0;
+    header[61] = column < LATE_WIDTH - 1;
+    return header;
+  endfunction
+
+  task automatic run_late_commit();
+    int         first_beat [LATE_WIDTH];
+    int         segment;
+    logic [7:0] next_picture = LATE_PICTURE + 8'd1;
+    int         changed;
+
+    set_watchdog(3 * LATE_WIDTH, 1200);
+    segment = pixels.segments();
+    pixels.append_segment("picture N, set A", LATE_WIDTH, 1, 2, 2);
+    for (int x = 0; x < LATE_WIDTH; x++) begin
+      first_beat[x] = pixels.expected_beat.size();
+      pixels.append_macroblock(late_header(0, x), 42);
+    end
+    pixels.append_segment("picture N+1, set A", LATE_WIDTH, 1, 2, 2);
+    for (int x = 0; x < LATE_WIDTH; x++)
+      pixels.append_macroblock(late_header(1, x), 42, first_beat[x]);
+    pixels.append_segment("picture N+2, set B", LATE_WIDTH, 1, 4, 3);
+    for (int x = 0; x < LATE_WIDTH; x++)
+      pixels.append_macroblock(late_header(2, x), 36);
+
+    // set A, with B written but not committed
+    configure_segment(segment);
+    ring.write(REG_CROP_BOTTOM, 8'd4);
+    ring.write(REG_CTRL, 8'd3);
+
+    // The sink takes one cycle in twenty, so N fills the block and N+1's header waits in the
+    // intake. N+2 is held back until B is loaded.
+    pixels.sink_sparse = 1'b1;
+    pixels.expect_segments(segment, segment + 2);
+    pixels.stream(segment, segment + 1);
+    do
+      @(negedge core_clk);
+    while (!(bpix_valid && bpix_ready && bpix_first && bpix_data[24] && bpix_data[23:16] == next_picture));
+    @(posedge core_clk);
+    $display("late commit: header of picture %0d transferred at %0t, with %0d of %0d pred_ beats out", next_picture, $time,
+             pixels.check_index - pixels.segment_expected_start[segment],
+             pixels.segment_expected_start[segment + 1] - pixels.segment_expected_start[segment]);
+    ring.commit();
+    ring.wait_loaded();
+    $display("late commit: set B loaded by %0t", $time);
+    if (pixels.check_index >= pixels.segment_expected_start[segment + 1])
+      fail("bench sequence error: picture N left before set B was loaded");
+    pixels.sink_sparse = 1'b0;
+    pixels.extend(segment + 2);
+    wait_source();
+    wait_output();
+
+    // set B filters the edges between macroblocks
+    for (int x = 0; x < LATE_WIDTH; x++) begin
+      int third = pixels.segment_expected_start[segment + 2] + 37 * x;
+      changed = 0;
+      for (int beat = 1; beat <= 24; beat++)
+        changed += pixels.seen_beat[third + beat] != pixels.seen_beat[first_beat[x] + beat];
+      if (changed == 0)
+        fail($sformatf("macroblock %0d of picture %0d has the samples of picture %0d, so set B did not turn deblocking on", x,
+                       LATE_PICTURE + 8'd2, LATE_PICTURE));
+    end
+    check_macroblock_counts(3 * LATE_WIDTH, 3 * LATE_WIDTH);
+  endtask
+
   // RUN: STALL
   // The sink stops until the intake has refused a beat for a long stretch, so that every buffer
   // behind it is full, and then takes at full rate again. This repeats at a few points of the picture.
@@ -970,6 +1234,7 @@ module rosalind_ilp_tb;
       "ring_reset":   run_ring_reset();
       "backpressure": run_backpressure(cases, folder);
       "stall":        run_stall(cases);
+      "late_commit":  run_late_commit();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
