@@ -55,7 +55,7 @@ def swap_scan(text, chains_path, first, second, position):
 # The second flop of the core synchronizer drives the active-high core reset from QN. Its net is cut from
 # the flop and tied low, so the core never enters reset.
 def tie_reset(text):
-    pattern = re.compile(r"^ SDFH\S+ \\?(u_core_rst_sync\.(?!stage1)\S+)\s", re.MULTILINE)
+    pattern = re.compile(r"^ DFFASRHQN\S+ \\?(u_core_rst_sync\.(?!stage1)\S+)\s", re.MULTILINE)
     names = pattern.findall(text)
     if len(names) != 1:
         sys.exit(f"{len(names)} candidates for the last core reset synchronizer flop")
