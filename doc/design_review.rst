@@ -118,7 +118,7 @@ Checked and found sound: 140 cycles a macroblock needed and about 1.46 times mar
      - A set loaded while a picture's ``pic_start`` header waits in the intake. With 7 x 1, 42 beats a macroblock, ``pred_ready`` held low and the header of N+1 transferred before a commit of CROP_BOTTOM 4, every macroblock of N+1 leaves with the new set's 36 beats where 42 are due.
      - high
      - Every ``bpix_`` beat carries the set loaded last at the edge that transferred it, and a ``pic_start`` header gives that set to its picture.
-     -
+     - late_commit run
    * - F3
      - Power-up with both reset pins low. Before the ring reset reaches the ring flops, the node sends the committed copy as it powered up, and the core loads and keeps a set that nobody committed while the ring registers read their reset values.
      - high

@@ -104,9 +104,9 @@ Power
 
 The block has one supply, VDD and VSS, and no other supply pins. It is fed from the bumps through its own M9 straps. The bumps are a checkerboard of 16 um pads at a 50 um pitch, centred on the die. Bump centres lie at x = 7.41 + 50i um (i = 0 to 6) and y = 3.705 + 50j um (j = 0 to 3) from the die's lower-left corner, VDD where i + j is even, so the outer pads straddle the block's edge. The chip's bump array must have this pitch and phase over the block, since every feed point of the grid lies under one of these pads.
 
-Under the power-virus run at TT, 0.70 V, the block draws 59.6 mW: 20.9 mW in the SRAMs, whose specified macro power is 19.6 mW, 9.9 mW in the clock network and the rest in the logic (runs/023-release.rst). Static drop from the bump pads to the cells is given below at the specification's load, 1.25 times the power-virus load. Static drop is linear in the load, so these are the sign-off's drops at the unscaled load times 1.25.
+Under the power-virus run at TT, 0.70 V, the block draws 60.8 mW: 21.0 mW in the SRAMs, whose specified macro power is 19.6 mW, 11.0 mW in the clock network and the rest in the logic (runs/024-rtl-mends.rst). Static drop from the bump pads to the cells is given below at the specification's load, 1.25 times the power-virus load. Static drop is linear in the load, so these are the sign-off's drops at the unscaled load times 1.25.
 
-.. list-table:: static drop at 1.25 times the power-virus load, runs/023-release.rst
+.. list-table:: static drop at 1.25 times the power-virus load, runs/024-rtl-mends.rst
    :header-rows: 1
 
    * - rail
@@ -115,15 +115,15 @@ Under the power-virus run at TT, 0.70 V, the block draws 59.6 mW: 20.9 mW in the
      - specification
      - left for the chip, bump to block
    * - VDD
-     - 10.62 mV
-     - 10.62 mV
+     - 9.82 mV
+     - 9.82 mV
      - 21 mV, 14 mV at clock cells
-     - 3.4 mV
+     - 4.2 mV
    * - VSS
-     - 10.71 mV
-     - 10.71 mV
+     - 10.98 mV
+     - 10.98 mV
      - 21 mV, 14 mV at clock cells
-     - 3.3 mV
+     - 3.0 mV
 
 The specification's limits cover the whole path from the bump to the cell, so any drop that the chip adds in its bumps and package must fit in the last column. The worst point of each rail is a clock cell, so the clock-cell limit is the one that binds. The maps ``ir_VDD.png`` and ``ir_VSS.png`` in the hand-off show both rails with the pads and SRAMs. The SRAMs are analysed at the specification's 2.0 mW per 256x128 and 64x256 and 1.2 mW per 128x64, spread over each footprint.
 
@@ -132,7 +132,7 @@ Clocks and resets
 
 ``core_clk`` is 909 ps in the functional mode. ``ring_clk`` is 10 ns and has no phase relation to it. In the shift mode both run at 100 MHz. The block has its own clock trees, and the chip's tree ends at the clock pins. The insertion delay below is the mean clock arrival at the block's port registers, counted from the clock pin, which the chip's tree should balance against.
 
-.. list-table:: clock insertion delay at the port registers, runs/023-release.rst
+.. list-table:: clock insertion delay at the port registers, runs/024-rtl-mends.rst
    :header-rows: 1
 
    * - clock
@@ -140,15 +140,15 @@ Clocks and resets
      - TT, 0.70 V
      - FF
    * - core_clk
-     - 269 ps
-     - 206 ps
+     - 272 ps
+     - 208 ps
      - 172 ps
    * - ring_clk
-     - 86 ps
-     - 64 ps
-     - 52 ps
+     - 106 ps
+     - 79 ps
+     - 65 ps
 
-The port budgets are counted from that mean arrival, so a path from a neighbour's flop to the block's port register meets the budget when the neighbour's launch and the block's capture clocks arrive together. The spread of arrival over the port registers is at most 35.5 ps, within the 5% of the period that the specification allows.
+The port budgets are counted from that mean arrival, so a path from a neighbour's flop to the block's port register meets the budget when the neighbour's launch and the block's capture clocks arrive together. The spread of arrival over the port registers is at most 25.0 ps, within the 5% of the period that the specification allows.
 
 .. list-table::
    :header-rows: 1
@@ -181,24 +181,24 @@ Test
 
 The block has 16 chains. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``. Every scan flop drives the next one from its inverted output, so a chain with an odd number of flops returns its data inverted at ``scan_out``. The hand-off's ``rosalind_ilp_scan_chains.txt`` lists every flop of every chain in shift order.
 
-.. list-table:: scan chains of release 1.0
+.. list-table:: scan chains of release 1.2
    :header-rows: 1
 
    * - chain
      - clock
      - flops
      - scan_out against scan_in
-   * - 0, 7
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - core_clk
-     - 1,197 each
+     - 1,203 each
      - inverted
-   * - 1 to 6, 8 to 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - core_clk
-     - 1,198 each
+     - 1,204 each
      - true
    * - 15
      - ring_clk
-     - 204
+     - 202
      - true
 
 Register ring
@@ -247,7 +247,7 @@ The kit has one extraction rule set, so one SPEF serves both timing corners. The
 
 The project's own SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) take the mean clock arrival from the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``), which refer every port delay to the register whose arrival is nearest the mean. A chip flow does not have them, so the hand-off SDCs stand alone. ``make handoff-sdc`` writes one per mode and corner with ``flow/handoff_sdc.tcl``, which reads the project's SDC on the final database with its parasitics and puts that register's arrival into every port delay as a number. A delay against a reference pin starts from the pin's late arrival in max analysis and from its early arrival in min analysis, so the late arrival is used for ``-max`` and the early one for ``-min``. It is added to the input delays and taken off the output delays, because the neighbour's capture flop is clocked at the same mean arrival. The numbers hold for the block's own tree only, so the clocks in these files are always propagated. The first line of each file names its generator, corner and insertion delays.
 
-.. list-table:: insertion delays in the hand-off SDCs of runs/023-release.rst, late for -max and early for -min
+.. list-table:: insertion delays in the hand-off SDCs of runs/024-rtl-mends.rst, late for -max and early for -min
    :header-rows: 1
 
    * - clock
@@ -258,27 +258,27 @@ The project's own SDCs (``constraints/func.sdc`` and ``constraints/shift.sdc``) 
      - FF early
    * - core_clk
      - functional
-     - 289.867 ps
-     - 248.962 ps
-     - 183.640 ps
-     - 159.882 ps
+     - 291.506 ps
+     - 252.767 ps
+     - 184.010 ps
+     - 160.682 ps
    * - ring_clk
      - functional
-     - 92.762 ps
-     - 78.510 ps
-     - 55.437 ps
-     - 48.178 ps
+     - 114.229 ps
+     - 98.198 ps
+     - 69.008 ps
+     - 60.181 ps
    * - core_clk
      - shift
-     - 283.627 ps
-     - 245.803 ps
-     - 179.479 ps
-     - 157.208 ps
+     - 286.911 ps
+     - 249.567 ps
+     - 181.504 ps
+     - 158.636 ps
    * - ring_clk
      - shift
-     - 92.509 ps
-     - 79.183 ps
-     - 55.701 ps
-     - 47.859 ps
+     - 114.283 ps
+     - 98.237 ps
+     - 68.887 ps
+     - 60.162 ps
 
 The shift mode opens every clock gate and the reference register differs, so its arrivals differ from the functional mode's. ``make check-handoff-sdc`` times every port of the final netlist with its parasitics under each hand-off SDC and under the project's SDC of the same mode, setup and hold, rising and falling, and fails if any slack differs by more than 1 ps.

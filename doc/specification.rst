@@ -142,4 +142,4 @@ Clocking
 
 The constraints are read again once the tree is built, so the port budgets count from the registers' mean clock arrival at each corner. At the tree stage hold is repaired at the fast corner with 5 ps beyond the 8 ps uncertainty. At global route setup is repaired with 20 ps and hold with 10 ps beyond the limits, because extraction read the routed paths up to 24 ps (setup) and 9 ps (hold) worse than the global routes. The SRAM inputs get 15 ps more hold margin there, because extraction moves the SRAM clocks later against their launching registers than the global routes predict.
 
-Scan flops are stitched after global placement. The core flops are cut by height into 15 bands of equal count, and each chain runs east along the lower half of its band and back west along the upper half, so both its ends lie near the scan pins. The ring's 204 flops form chain 15. No chain ends on a synchronizer's first stage. Once the tree is built, the core chains are stitched again along one sequence of whole clock leaves, and the sequence is cut into the chains' lengths. The leaves that each chain first reaches follow a short path between their centres from the chain's first flop to its last, and the flops of a leaf follow a short path from the flop before them. Each link is also its flop's functional QN net, so its length costs power as well as wire. A link then crosses leaves only where a leaf ends or a chain changes, and hold repair does not have to buffer the skew between leaves on scan links. The first and last flop of each chain, and so its ports and its length, stay as stitched, and the ring chain is ordered by leaf on its own.
+Scan flops are stitched after global placement. The core flops are cut by height into 15 bands of equal count, and each chain runs east along the lower half of its band and back west along the upper half, so both its ends lie near the scan pins. The ring's 202 scan flops form chain 15. No chain ends on a synchronizer's first stage. Once the tree is built, the core chains are stitched again along one sequence of whole clock leaves, and the sequence is cut into the chains' lengths. The leaves that each chain first reaches follow a short path between their centres from the chain's first flop to its last, and the flops of a leaf follow a short path from the flop before them. Each link is also its flop's functional QN net, so its length costs power as well as wire. A link then crosses leaves only where a leaf ends or a chain changes, and hold repair does not have to buffer the skew between leaves on scan links. The first and last flop of each chain, and so its ports and its length, stay as stitched, and the ring chain is ordered by leaf on its own.
