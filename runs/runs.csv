@@ -24,3 +24,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 021-release,sign-off run (release 1.1 candidate),5.6,0,5.5,0,0 judged (103 of 512 windows),14275,leaf clock gates; SIGNOFF FAIL on electrical only (57 pins of one net up to 345 ps at FF and 2 test enable pins up to 323 ps at TT); power 60.5 mW with clock 9.9 mW; core_clk skew 57.8 ps; 2242 hold buffers; 93847 cells at global route; 394 SLVT and 4 RVT ECO swaps
 022-scan-order,global route (scan order and slew margin trials),20.3,0,9.3,0,not routed,14181,trial C: scan links in short paths through the leaves 53153 um against 158588; wire at the first global route 951310 against 1065075 um; slew margin 30% and at most 100 loads; setup repaired again after hold; 93802 cells; 1156 + 1422 hold buffers
 023-release,sign-off run (release 1.1),8.2,0,5.5,0,0 judged (103 of 512 windows),14191,SIGNOFF PASS; power 59.61 mW with clock 9.86 mW; core_clk skew 59.6 ps; worst slew 304 ps; 93802 cells at global route; 2578 hold buffers; 21 SLVT and 8 RVT ECO swaps; wire 781214 um; 18 of 18 own and hand-off steps
+024-rtl-mends,sign-off run (release 1.2),11.6,0,5.2,0,0 judged (103 of 512 windows),14328,three RTL mends laid out from synthesis; SIGNOFF PASS; power 60.81 mW with clock 11.01 mW; core_clk skew 63.0 ps; 95244 cells at global route; 1734 + 1876 hold buffers; 39 SLVT and 32 RVT ECO swaps; wire 793041 um; rtl check with set_on[1] listed as merged
